@@ -1,0 +1,122 @@
+Azuma-IQIT design review
+========================
+
+The plan was reviewed for faults before design work, and its specification again once written.
+Findings R1 to R10 concern operation, limits and mode changes, B1 to B5 the budgets, and C1 to C6 come from the second review.
+Each row gives the failing case, its severity, the fix made to the plan or specification, and the test or run that covers it.
+A cover marked "not yet run" has no result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - 8x8 intra TUs in modes 18 and 50 share LFNST set 2, but mode 50 needs its 48 outputs placed transposed. With only index and set in the descriptor, one of them is placed wrongly.
+     - high
+     - ``coef_desc`` carries ``LFNST_TR``.
+     - bench run ``lfnst``, both orientations in every set
+   * - R2
+     - 1x16 and 2x8 ISP TUs and 2x4 chroma TUs had no 2-point DCT-II, a 1-point side run through two passes halved the result (DC 1000 gave 31, not 63, at 10 bits), and a 2x8 TU never fills a 4x4 block.
+     - high
+     - 2-point DCT-II at stride 32 of RAM 0, one pass with the single-pass shift for a 1-point side, raster output order for sides of 1 or 2.
+     - bench run ``transforms``, 1xN, Nx1, 2xN and Nx2
+   * - R3
+     - With two transpose banks, a 32x32 luma TU and its two 16x16 chroma TUs take 2,304 cycles for 1,536 samples, about 510 residuals per 1,000 cycles at 8 lanes, under 534.
+     - medium
+     - Transpose allocated in quarters of 1,024 samples by TU size.
+     - bench run ``workload``, figure ``residuals_per_kcycle``
+   * - R4
+     - A scaling list entry of 200 read as signed is -56 and flips the coefficient's sign.
+     - medium
+     - Entries are unsigned, 1 to 255, and the multiplier takes them so.
+     - bench run ``quant``, entries of 128 and above
+   * - R5
+     - Levels 1, 1, 0, 2 in one beat use states 0, 2, 3, 3 and give 2, 1, 0, 3. Four lanes each starting at state 0 give 2, 2, 0, 4.
+     - medium
+     - One state register advanced through four chained lookups a beat.
+     - bench run ``quant``, beats that change state inside the beat
+   * - R6
+     - With the divider held by the AXI reset, ``clk_axi`` stopped, the slave's synchronous resets saw no edge, and ``s_axi_bvalid`` and ``s_axi_awready`` stayed high through the reset.
+     - high
+     - Divider held only while both resets are asserted. AXI valid and ready flops cleared asynchronously by the AXI reset, out of scan.
+     - bench run ``axi_reset``, every handshake output during and after the reset
+   * - R7
+     - The locked 160,000 cells let 240,000 pass the size check, far past the 110,000 that flat sign-off fits here.
+     - medium
+     - Ceiling kept. ``LANES`` is lowered when a trial synthesis exceeds 100,000 cells.
+     - run r01: 96,040 cells at 16 lanes, ``LANES`` kept at 16
+   * - R8
+     - After power-up with no TU every gate enable is 0, so gated flops never take their reset, and a matrix write to a closed branch is lost while AXI answers OKAY.
+     - medium
+     - A gate is open during its unit's reset and the cycles its reset stages need, and while a table access is pending for its macros.
+     - bench run ``transforms`` (table load and read-back with the pipe idle), four-state reset check
+   * - R9
+     - Five of eight lane writes of a matrix word are held in the core, ``rst_n`` pulses, and the last three complete a word with five lanes at zero after eight OKAY responses.
+     - medium
+     - Words gathered in the AXI domain, cleared only by the AXI reset. The core takes only complete words.
+     - bench run ``core_reset``, core reset during a table load, then read-back
+   * - R10
+     - With ``resid_ready`` registered before it acts, the output stage holds beat A a cycle late, so a beat is lost or sent twice.
+     - medium
+     - A ready input drives its output register's hold enable directly, through a buffered fanout inside its 285 ps budget.
+     - bench run ``backpressure``, random stalls on both streams and on the AXI response channels
+   * - B1
+     - 6,700 macro input pins need 60 ps of hold against 31 ps of flop clock to output at FF. Four hold cells a pin make 9.6% of cell area, over 7%.
+     - high
+     - Each macro clocked from its write-side flops' leaf net about 30 ps early, inside the 60 ps skew. HB cells serve the rest and count in the estimate.
+     - hold-buffer area script, run r07: 2.50% of cell area after routing and repair
+   * - B2
+     - Over the transpose columns (about 1.9 W/mm2), one feed point per bump at a 50 um pitch gives about 3.2% IR drop, over 2.5%.
+     - high
+     - Bumps are 16 um pads, fed at every M9 strap under the pad, about 1.9%.
+     - sign-off ``ir`` check on the first routed pass (not yet run)
+   * - B3
+     - Same case as R7, with 112,000 cells passing the size check and hold cells adding more.
+     - medium
+     - As R7.
+     - run r01: 96,040 cells at 16 lanes, ``LANES`` kept at 16
+   * - B4
+     - With the divider balanced among the core flops, its clock arrives at about 275 ps, and ``clk_axi`` reaches its flops at about 480 ps, over 450.
+     - medium
+     - Divider clocked from the root ahead of the unit gates, outside the core skew group.
+     - clock report, run r07: ``clk_axi`` insertion 303 ps at SS
+   * - B5
+     - A core sized from 13,000 um2 of synthesized cells ends at 66 to 70% once scan, tree, repair and hold cells are added.
+     - medium
+     - Estimate allows 20% growth, first outline 311 x 195 um, outline set at RTL freeze from the first routed pass.
+     - utilization script, run r07: 62.5% after routing and repair, on a core of 314.06 x 196.56 um
+   * - C1
+     - A matrix write arrives while pass 1 reads its matrix macro every cycle for a long run of TUs. Waiting for an idle port cycle holds the AXI write, and ``s_axi_bvalid`` never rises while traffic lasts.
+     - high
+     - A table access takes the single port for one cycle and stalls the owning unit, so it always completes. TUs in flight during a write get undefined residuals.
+     - bench runs ``backpressure`` and ``transforms``: table reads and same-contents rewrites of all nine tables while TUs stream, each answered within 2,000 cycles
+   * - C2
+     - A table write is accepted and handed to the core, then ``rst_n`` asserts before the core acknowledges. The AXI side waits for an acknowledge that never comes.
+     - high
+     - An accepted core access not done at the core reset answers SLVERR. The word is written at one edge, whole or not at all.
+     - bench run ``core_reset``
+   * - C3
+     - A synchronous-reset flop fed straight from a synchronizer sees its output fall at any point of a cycle, and may go metastable or reset a cycle apart from its neighbours.
+     - medium
+     - Two more flops after each synchronizer drive every synchronous reset.
+     - no simulation shows metastability; the reset unit's structure, and sign-off's ``crossings`` check, which passes on the final layout of run r07 with the reset crossings listed
+   * - C4
+     - With ``coef_ready`` and ``resid_valid`` reset through the staged reset, both stay high for several cycles after ``rst_n`` asserts, so beats move into or out of a core that is being reset.
+     - high
+     - Both clear asynchronously from a release flop that the core synchronizer clears at once and that is set only when the last reset stage releases, and stay out of scan. Short pulses are stretched to a full reset.
+     - bench run ``core_reset``, resets of 1, 2 and 40 cycles with a beat offered throughout
+   * - C5
+     - A shift-mode constraint with ``scan_en`` set to 1 times only the shift paths, so the capture cycle, with every gate open and the AXI domain on ``clk``, is not timed in any mode.
+     - medium
+     - The shift-mode constraints set only ``test_mode`` = 1 and leave ``scan_en`` free, so shift and capture paths are both timed at 5 ns.
+     - shift-mode constraints; sign-off's slack check on the final layout of commit ``9c64dbf`` passes in both modes (shift hold +2.9 ps at FF)
+   * - C6
+     - With ``axi_phase`` reset by the core reset, it reads 0 while ``clk_axi`` keeps running, and the fabric loses its alignment while the AXI registers still answer.
+     - medium
+     - ``axi_phase`` follows the divider, is not reset by the core reset, and is 0 only while both resets hold the divider.
+     - bench run ``core_reset``, ``axi_phase`` keeps running
