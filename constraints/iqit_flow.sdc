@@ -1,0 +1,10 @@
+# Layout flow constraints
+
+# Take the functional constraints as they are signed off.
+source constraints/iqit_func.sdc
+
+# Free the scan enable, so that placement and repair also see the shift paths through the scan
+# muxes, whose hold the shift mode needs.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
