@@ -1,0 +1,48 @@
+# Azuma-IQIT build
+
+include tools/tools.mk
+include tools/views.mk
+include tools/checks.mk
+
+SIGNOFF ?= signoff
+CONFIG := signoff/iqit.toml
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_JOBS ?= 4
+
+.PHONY: all model bench mutants early ci-bench ci-flow signoff
+
+all: place
+
+# Reference model and cases
+model:
+	python3 model/gen_cases.py
+	python3 model/test_model.py
+
+# Design checks and the testbench
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(SIGNOFF_JOBS)
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j $(SIGNOFF_JOBS)
+
+# Constraints and taps on the placed design
+early: $(PLACE_DIR)/$(DESIGN).odb
+	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DIR)/$(DESIGN).def --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_JOBS)
+
+# Continuous integration
+ci-bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci -j $(SIGNOFF_JOBS)
+
+ci-flow: final
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory equivalence
+	$(SIGNOFF) run $(CONFIG) --only lock,routing,slack --out $(SIGNOFF_OUT)/ci-layout -j $(SIGNOFF_JOBS)
+
+# Sign-off of the whole block and the project's own checks
+signoff: final
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=repair
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/iqit -j $(SIGNOFF_JOBS)
