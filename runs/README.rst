@@ -1,0 +1,83 @@
+Runs
+====
+
+Each run that decided something has a record beside this table.
+Runs r01 to r09 were made in a working history that was not kept: the commit names in their records are of that history, and the files as they stood after run r09 make up the first commits of this repository.
+Run r10 repeats the full flow at a commit of this repository.
+Figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, with ideal clocks before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - ``cf1af2e``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 34,697 with macros
+   * - r02
+     - ``a114b82``
+     - placement
+     - -186.7
+     - -34,869
+     - -16.0
+     - not routed
+     - not routed
+     - 15,809 cells, 21,192 macros
+   * - r04
+     - working tree at 08:20
+     - detailed route (by hand past global route)
+     - +37.8
+     - 0
+     - -27.5
+     - 7 tracks
+     - 0
+     - 17,240 cells, 21,192 macros
+   * - r05
+     - ``524506a``
+     - placement
+     - -22.3
+     - -664
+     - -13.7
+     - not routed
+     - not routed
+     - 16,793 cells, 21,192 macros
+   * - r07
+     - ``9c64dbf``
+     - final, GDS
+     - +4.2
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 62.5% of 61,731 um2 core
+   * - r08
+     - RTL trials on ``9c64dbf``
+     - placement
+     - -95.0 best
+     - -6,422
+     - 
+     - not routed
+     - not routed
+     - dropped
+   * - r09
+     - ``9c64dbf``
+     - whole sign-off run
+     - +13.2
+     - 0
+     - +2.9 (shift), +12.1 (func)
+     - 0
+     - 418 deck markers
+     - 17,083 cells
