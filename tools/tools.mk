@@ -110,15 +110,19 @@ $(FLOOR_DIR)/$(DESIGN).odb: $(DESIGN_DIR)/stamps/floorplan.inputs
 floorplan: $(FLOOR_DIR)/$(DESIGN).odb
 
 PLACE_DIR := $(DESIGN_DIR)/place
-PLACE_HOOKS := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl
-$(eval $(call content_stamp,place,$(FLOOR_DIR)/$(DESIGN).odb $(PLACE_HOOKS),$(NUM_CORES)))
+PLACE_HOOKS := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl
+$(eval $(call content_stamp,place,$(FLOOR_DIR)/$(DESIGN).odb $(FLOOR_DIR)/$(DESIGN).sdc $(PLACE_HOOKS),$(NUM_CORES)))
 
 $(PLACE_DIR)/$(DESIGN).odb: $(DESIGN_DIR)/stamps/place.inputs
 	@mkdir -p $(PLACE_DIR)
-	@echo "place: global placement, scan stitch, pins, repair and legalization"
+	@echo "place: global placement, scan stitch, pins, repair, legalization and setup repair"
 	cp $(FLOOR_DIR)/$(DESIGN).odb $(ORFS_RESULTS)/2_floorplan.odb
 	cp $(FLOOR_DIR)/$(DESIGN).sdc $(ORFS_RESULTS)/2_floorplan.sdc
 	$(ORFS) do-place > $(PLACE_DIR)/flow.log 2>&1 || { tail -30 $(PLACE_DIR)/flow.log; exit 1; }
+	$(ORFS) RUN_SCRIPT=$(abspath flow/place_repair.tcl) run > $(PLACE_DIR)/repair.log 2>&1 \
+	  || { tail -30 $(PLACE_DIR)/repair.log; exit 1; }
+	grep '^place_repair:' $(PLACE_DIR)/repair.log
+	cp $(ORFS_RESULTS)/3_place_repair.odb $(ORFS_RESULTS)/3_place.odb
 	STAGE_NAME=3_place STAGE_OUT=$(PLACE_DIR) $(REPORT) > $(PLACE_DIR)/report.log 2>&1 \
 	  || { tail -20 $(PLACE_DIR)/report.log; exit 1; }
 	cat $(PLACE_DIR)/summary.rpt
@@ -149,7 +153,7 @@ CTS_BUFFERS ?= BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 CTS_ARGS ?= -buf_list {$(CTS_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L -no_inverters -no_gate_clones \
   -max_skew 30 -max_slew 55
 CTS_HOOKS := flow/config.mk flow/clock_tree.tcl flow/clock_repair.tcl $(FLOW_SDC) constraints/iqit_func.sdc
-$(eval $(call content_stamp,cts,$(PLACE_DIR)/$(DESIGN).odb $(CTS_HOOKS),$(NUM_CORES) $(CTS_ARGS)))
+$(eval $(call content_stamp,cts,$(PLACE_DIR)/$(DESIGN).odb $(PLACE_DIR)/$(DESIGN).sdc $(CTS_HOOKS),$(NUM_CORES) $(CTS_ARGS)))
 
 $(CTS_DIR)/$(DESIGN).odb: $(DESIGN_DIR)/stamps/cts.inputs
 	$(call stage_start,$(CTS_DIR))
@@ -185,7 +189,7 @@ clock-report:
 
 # Global route
 GRT_DIR := $(DESIGN_DIR)/groute
-$(eval $(call content_stamp,groute,$(CTS_DIR)/$(DESIGN).odb flow/config.mk flow/global_route.tcl,$(NUM_CORES)))
+$(eval $(call content_stamp,groute,$(CTS_DIR)/$(DESIGN).odb $(CTS_DIR)/$(DESIGN).sdc flow/config.mk flow/global_route.tcl,$(NUM_CORES)))
 
 $(GRT_DIR)/$(DESIGN).odb: $(DESIGN_DIR)/stamps/groute.inputs
 	$(call stage_start,$(GRT_DIR))
@@ -210,7 +214,7 @@ groute: $(GRT_DIR)/$(DESIGN).odb
 
 # Detailed route
 ROUTE_DIR := $(DESIGN_DIR)/route
-$(eval $(call content_stamp,route,$(GRT_DIR)/$(DESIGN).odb flow/config.mk,$(NUM_CORES)))
+$(eval $(call content_stamp,route,$(GRT_DIR)/$(DESIGN).odb $(GRT_DIR)/$(DESIGN).sdc flow/config.mk,$(NUM_CORES)))
 
 $(ROUTE_DIR)/$(DESIGN).odb: $(DESIGN_DIR)/stamps/route.inputs
 	$(call stage_start,$(ROUTE_DIR))
@@ -238,7 +242,8 @@ route: $(ROUTE_DIR)/$(DESIGN).odb
 # Repair after routing: setup and hold on extracted wires at both corners, then the touched nets are
 # routed again. The stage fails on a DRC violation that the router leaves, or on a count it can't read.
 REPAIR_DIR := $(DESIGN_DIR)/repair
-$(eval $(call content_stamp,repair,$(ROUTE_DIR)/$(DESIGN).odb flow/config.mk flow/route_repair.tcl,$(NUM_CORES)))
+$(eval $(call content_stamp,repair,$(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/$(DESIGN).sdc flow/config.mk flow/route_repair.tcl \
+  flow/clock_balance.tcl,$(NUM_CORES)))
 
 $(REPAIR_DIR)/$(DESIGN).odb: $(DESIGN_DIR)/stamps/repair.inputs
 	$(call stage_start,$(REPAIR_DIR))
@@ -269,7 +274,8 @@ repair: $(REPAIR_DIR)/$(DESIGN).odb
 
 # Antennas, filler cells, final database, DEF, netlist, SPEF and the GDS with the macros merged
 FINAL_DIR := $(DESIGN_DIR)/final
-$(eval $(call content_stamp,final,$(REPAIR_DIR)/$(DESIGN).odb flow/config.mk flow/antenna.tcl flow/final.tcl,$(NUM_CORES)))
+$(eval $(call content_stamp,final,$(REPAIR_DIR)/$(DESIGN).odb $(REPAIR_DIR)/$(DESIGN).sdc flow/config.mk flow/antenna.tcl \
+  flow/final.tcl,$(NUM_CORES)))
 
 $(FINAL_DIR)/$(DESIGN).gds: $(DESIGN_DIR)/stamps/final.inputs
 	$(call stage_start,$(FINAL_DIR))
