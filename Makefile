@@ -8,8 +8,9 @@ SIGNOFF ?= signoff
 CONFIG := signoff/iqit.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
-.PHONY: all model bench mutants early ci-bench ci-flow signoff
+.PHONY: all model bench mutants early ci-bench ci-flow signoff bumps
 
 all: place
 
@@ -45,4 +46,8 @@ signoff: final
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=repair
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/iqit -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/iqit -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Bump feed points of the IR check, from the final layout's M9 straps
+bumps: final
+	python3 scripts/bump_sources.py --def $(FINAL_DIR)/$(DESIGN).def --out signoff/iqit.bumps.toml

@@ -497,7 +497,7 @@ Latency of a 4x4 TU with LFNST
 ------------------------------
 
 A 4x4 TU with LFNST must leave within 74 cycles, counted from the cycle its last coefficient beat is accepted to the cycle its last residual beat is accepted, with ``resid_ready`` high and no other TU in flight.
-The latency run measures 66 cycles at commit ``95367bd``.
+The latency run measures 66 cycles at commit ``ca7160f``.
 The table follows that run.
 Cycle 0 accepts the last coefficient beat, and cycle ``n`` is the handshake at the edge that ends cycle ``n``.
 
@@ -505,7 +505,7 @@ Two hand-offs keep the figure low.
 The LFNST sends its outputs column by column, and the tile forwards each output to pass 1 in the cycle it appears, so pass 1 works on column 0 while the LFNST computes column 1.
 The transpose hands a row to pass 2 as soon as its last sample is written.
 
-.. list-table:: Latency of a 4x4 TU with LFNST (latency run, commit ``95367bd``)
+.. list-table:: Latency of a 4x4 TU with LFNST (latency run, commit ``ca7160f``)
    :header-rows: 1
    :widths: 14 22 64
 
@@ -682,9 +682,11 @@ Power grid
 ----------
 
 Signals route on M1 to M7, and power on M8 and M9.
-The M1 and M2 rails follow the cell rows and are joined to the M8 straps by via stacks.
-M5 and M6 straps run only over the macros, to reach their M4 supply pins.
-M8 straps run east to west and M9 straps north to south, with the M9 straps of each rail on a pitch of at most 8 um, so that at least two pass under every bump pad.
+The M1 and M2 rails follow the cell rows and are joined to the M9 straps by via stacks of two cuts a level, so that the stacks block few signal tracks.
+M9 straps run north to south, 1.08 um wide on a pitch of 6.48 um for each rail, so that at least two pass under every bump pad.
+Over the macros, M5 straps reach the M4 supply pins and M8 straps run east to west between the M5 and M9 straps.
+The M8 straps over the macros are 0.544 um wide, because the stack from M5 to M8 leaves an M6 landing as tall as the M8 strap is wide, and M6 may be at most 640 nm across its direction.
+That stack also keeps to one column of cuts, so that each V7 stays well inside the 0.12 um M7 landing.
 
 The SoC's bumps are 16 um pads on a 50 um pitch for each rail and land on M9.
 The feed points of a bump are the M9 straps of its rail that pass under its pad.
@@ -744,6 +746,13 @@ Each gated branch clocks its unit's flops and macros, and the clock report gives
 
 The skew over every core-domain flop and SRAM clock pin must stay within 60 ps.
 The flops of all branches are balanced to within 30 ps, and the macro clock pins are taken about 30 ps ahead of their write-side flops.
+
+The tree builder balances each gated branch on its own and hangs the clock gates at different depths of the root tree.
+Routing on the upper layers also speeds the long trunks more than the estimate before routing assumes, so the branches drift apart by up to 40 ps once routed.
+The repair after routing therefore balances them again on extracted wires.
+It puts a chain of small buffers (``BUFx2``) in front of each early clock gate, and in front of each root-tree buffer that feeds only ungated flops, until the branch's mean flop arrival comes nearest the latest branch's.
+A macro clock that still leads the latest sink by more than 55 ps gets the same kind of chain in front of its own buffer.
+Each buffer adds about 24 ps at SS, so the branch means stay within about 12 ps of each other.
 Flops are LVT.
 SLVT is used only where repair needs it, at most 25% of cells.
 

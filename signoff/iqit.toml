@@ -1,5 +1,5 @@
 # Azuma-IQIT sign-off configuration
-include = "signoff/iqit.limits.toml"
+include = ["signoff/iqit.limits.toml", "signoff/iqit.bumps.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,0 +1,188 @@
+# Branch balancing on the routed clock tree
+
+# The tree builder balances each gated branch on its own and hangs the clock gates at different
+# depths of the root tree, and routing on the upper layers speeds the long trunks more than the
+# estimate before routing assumed. The early branches are therefore delayed here, on extracted wires,
+# by a chain of small buffers in front of the branch's first cell, where the chain drives a single
+# pin and its delay is known. Macro clocks that still lead the latest sink by more than the skew
+# budget are then delayed the same way in front of their own buffer.
+
+set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set balance_step_limit 8
+set balance_skew_budget 55.0
+set balance_count 0
+
+# Clock sinks below a net, through the tree's buffers and optionally the clock gates:
+# {flops macros gates}
+proc clock_sinks {net {through_gates 0}} {
+  set flops {}
+  set macros {}
+  set gates {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [string map {\\ {}} [$iterm getName]]
+        if {[string match "ICG*" [$master getName]]} {
+          lappend gates $inst
+          if {$through_gates} {
+            lappend next [[$inst findITerm GCLK] getNet]
+          }
+        } elseif {[$master isBlock]} {
+          lappend macros [get_pins $pin]
+        } elseif {[$master isSequential]} {
+          lappend flops [get_pins $pin]
+        } elseif {[string match "BUF*" [$master getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  list $flops $macros $gates
+}
+
+# Mean, least and greatest late arrival at the slow corner over a list of pins
+proc arrivals {pins} {
+  set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+  list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+# Put one buffer in front of an input pin, beside its cell, and return it
+proc add_delay {iterm} {
+  set block [ord::get_db_block]
+  set feed [$iterm getNet]
+  set buffer [odb::dbInst_create $block $::balance_master "clkbal_$::balance_count"]
+  set output [odb::dbNet_create $block "clknet_bal_$::balance_count"]
+  incr ::balance_count
+  $output setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Take such a buffer out again
+proc remove_delay {buffer} {
+  set input [$buffer findITerm A]
+  set output [[$buffer findITerm Y] getNet]
+  set feed [$input getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  $input disconnect
+  [$buffer findITerm Y] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $feed
+  }
+  incr ::balance_count -1
+}
+
+# Delay an input pin one buffer at a time while the cost falls
+proc delay_towards {iterm cost} {
+  set current [{*}$cost]
+  for {set step 1} {$step <= $::balance_step_limit && $current > 0.5} {incr step} {
+    set buffer [add_delay $iterm]
+    set next [{*}$cost]
+    if {$next >= $current} {
+      remove_delay $buffer
+      break
+    }
+    set current $next
+    set iterm [$buffer findITerm A]
+  }
+}
+
+# Find the branch roots: each clock gate's clock pin, and each root-tree buffer whose subtree holds
+# flops or macros and no clock gate
+set roots {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match "ICG*" [$master getName]]} {
+        dict set roots $iterm [lindex [clock_sinks [[$inst findITerm GCLK] getNet]] 0]
+      } elseif {[string match "BUF*" [$master getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        lassign [clock_sinks $output] flops macros gates
+        if {[llength $gates]} {
+          lappend next $output
+        } elseif {[llength $flops]} {
+          dict set roots $iterm $flops
+        }
+      }
+    }
+  }
+  set nets $next
+}
+
+# Align the branches' mean flop arrival on the latest branch
+set target -1e9
+dict for {iterm flops} $roots {
+  set target [expr {max($target, [lindex [arrivals $flops] 0])}]
+}
+dict for {iterm flops} $roots {
+  set before [lindex [arrivals $flops] 0]
+  delay_towards $iterm [list apply {{flops target} {
+    expr {abs($target - [lindex [arrivals $flops] 0])}
+  }} $flops $target]
+  puts [format "clock_balance: %-28s %5d flops  mean %6.1f -> %6.1f ps, target %6.1f ps" \
+    [string map {\\ {}} [[$iterm getInst] getName]] [llength $flops] $before \
+    [lindex [arrivals $flops] 0] $target]
+}
+
+# Core-domain sinks: everything below the root buffers, leaving out the divider on the clock net
+proc core_sinks {} {
+  set flops {}
+  set macros {}
+  foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match "BUF*" [[$inst getMaster] getName]]} continue
+    lassign [clock_sinks [[$inst findITerm Y] getNet] 1] more_flops more_macros
+    lappend flops {*}$more_flops
+    lappend macros {*}$more_macros
+  }
+  list $flops $macros
+}
+
+# Bring each macro clock within the skew budget of the latest sink
+lassign [core_sinks] all_flops all_macros
+set latest [expr {max([lindex [arrivals $all_flops] 2], [lindex [arrivals $all_macros] 2])}]
+set floor [expr {$latest - $balance_skew_budget}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match "clkbuf_macro_*" [$inst getName]]} continue
+  set pins [lindex [clock_sinks [[$inst findITerm Y] getNet]] 1]
+  if {[lindex [arrivals $pins] 1] >= $floor} continue
+  delay_towards [$inst findITerm A] [list apply {{pins floor latest} {
+    lassign [arrivals $pins] mean first last
+    expr {max(0.0, $floor - $first) + max(0.0, $last - $latest)}
+  }} $pins $floor $latest]
+  incr moved
+}
+lassign [core_sinks] all_flops all_macros
+lassign [arrivals $all_flops] mean first last
+puts [format "clock_balance: flops %.1f to %.1f ps, macros from %.1f ps, %d early macros" \
+  $first $last [lindex [arrivals $all_macros] 1] $moved]
+puts "clock_balance: $balance_count buffers added"
