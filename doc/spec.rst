@@ -773,7 +773,7 @@ Sign-off
 --------
 
 The design is signed off by the machine's sign-off command, ``signoff run signoff/iqit.toml``, whose configuration includes the locked limits.
-CI runs ``signoff run --only lock,design,bench`` and ``--early`` on every landing, and the flow through detailed routing.
+CI runs ``signoff run --only lock,design,bench,coverage,mutants`` and ``--early`` on every landing, and the flow through detailed routing, equivalence and ``--only lock,routing,slack`` on the final layout.
 The goals are at least 534 residuals per 1,000 cycles and at most 74 cycles of 4x4 LFNST latency.
 
 The project's own scripts measure what the command does not:
@@ -787,3 +787,10 @@ The project's own scripts measure what the command does not:
 - a short four-state simulation in which no control output is unknown after reset.
 
 A miss stands in the pending list with its figure until it is fixed.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``033b74c``, which holds ``rtl/`` as every later run builds it.
+After freeze, an RTL change needs a reason from a report, a review finding or a failing test, and its commit message names that reason.
+The outline is fixed at freeze at 314.06 x 196.56 um of core, set from the cell area of the routed passes.

@@ -4,12 +4,16 @@
 # depths of the root tree, and routing on the upper layers speeds the long trunks more than the
 # estimate before routing assumed. The early branches are therefore delayed here, on extracted wires,
 # by a chain of small buffers in front of the branch's first cell, where the chain drives a single
-# pin and its delay is known. Macro clocks that still lead the latest sink by more than the skew
-# budget are then delayed the same way in front of their own buffer.
+# pin and its delay is known. Each branch is delayed until its latest sink comes nearest the latest
+# sink of the domain without passing it, so that insertion does not grow. Macro clocks that still
+# lead the latest sink by more than the skew budget are then delayed the same way in front of their
+# own buffer.
 
-set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# Buffers from the fastest to the slowest, about 12 to 30 ps each at SS with one pin to drive
+set balance_masters [lmap name {BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L \
+  BUFx2_ASAP7_75t_R} {[ord::get_db] findMaster $name}]
 set balance_step_limit 8
-set balance_skew_budget 55.0
+set balance_skew_budget 50.0
 set balance_count 0
 
 # Clock sinks below a net, through the tree's buffers and optionally the clock gates:
@@ -57,7 +61,7 @@ proc arrivals {pins} {
 proc add_delay {iterm} {
   set block [ord::get_db_block]
   set feed [$iterm getNet]
-  set buffer [odb::dbInst_create $block $::balance_master "clkbal_$::balance_count"]
+  set buffer [odb::dbInst_create $block [lindex $::balance_masters 0] "clkbal_$::balance_count"]
   set output [odb::dbNet_create $block "clknet_bal_$::balance_count"]
   incr ::balance_count
   $output setSigType CLOCK
@@ -95,17 +99,25 @@ proc remove_delay {buffer} {
   incr ::balance_count -1
 }
 
-# Delay an input pin one buffer at a time while the cost falls
+# Delay an input pin one buffer at a time, of the size that lowers the cost most, while the cost falls
 proc delay_towards {iterm cost} {
   set current [{*}$cost]
   for {set step 1} {$step <= $::balance_step_limit && $current > 0.5} {incr step} {
     set buffer [add_delay $iterm]
-    set next [{*}$cost]
-    if {$next >= $current} {
+    set best {}
+    foreach master $::balance_masters {
+      $buffer swapMaster $master
+      set next [{*}$cost]
+      if {![llength $best] || $next < [lindex $best 0]} {
+        set best [list $next $master]
+      }
+    }
+    if {[lindex $best 0] >= $current} {
       remove_delay $buffer
       break
     }
-    set current $next
+    $buffer swapMaster [lindex $best 1]
+    set current [lindex $best 0]
     set iterm [$buffer findITerm A]
   }
 }
@@ -122,14 +134,14 @@ while {[llength $nets]} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[string match "ICG*" [$master getName]]} {
-        dict set roots $iterm [lindex [clock_sinks [[$inst findITerm GCLK] getNet]] 0]
+        dict set roots $iterm [lrange [clock_sinks [[$inst findITerm GCLK] getNet]] 0 1]
       } elseif {[string match "BUF*" [$master getName]]} {
         set output [[$inst findITerm Y] getNet]
         lassign [clock_sinks $output] flops macros gates
         if {[llength $gates]} {
           lappend next $output
         } elseif {[llength $flops]} {
-          dict set roots $iterm $flops
+          dict set roots $iterm [list $flops $macros]
         }
       }
     }
@@ -137,19 +149,23 @@ while {[llength $nets]} {
   set nets $next
 }
 
-# Align the branches' mean flop arrival on the latest branch
-set target -1e9
-dict for {iterm flops} $roots {
-  set target [expr {max($target, [lindex [arrivals $flops] 0])}]
+# Bring each branch's latest sink up to the domain's latest sink, never past it, so that insertion
+# does not grow
+set latest -1e9
+dict for {iterm sinks} $roots {
+  set latest [expr {max($latest, [lindex [arrivals [concat {*}$sinks]] 2])}]
 }
-dict for {iterm flops} $roots {
-  set before [lindex [arrivals $flops] 0]
-  delay_towards $iterm [list apply {{flops target} {
-    expr {abs($target - [lindex [arrivals $flops] 0])}
-  }} $flops $target]
-  puts [format "clock_balance: %-28s %5d flops  mean %6.1f -> %6.1f ps, target %6.1f ps" \
-    [string map {\\ {}} [[$iterm getInst] getName]] [llength $flops] $before \
-    [lindex [arrivals $flops] 0] $target]
+dict for {iterm sinks} $roots {
+  set flops [lindex $sinks 0]
+  lassign [arrivals $flops] before_mean before_first before_last
+  delay_towards $iterm [list apply {{pins latest} {
+    set gap [expr {$latest - [lindex [arrivals $pins] 2]}]
+    expr {$gap < -0.5 ? 1e6 - $gap : max(0.0, $gap)}
+  }} [concat {*}$sinks] $latest]
+  lassign [arrivals $flops] mean first last
+  puts [format "clock_balance: %-28s %5d flops  %6.1f to %6.1f -> %6.1f to %6.1f ps, latest sink %6.1f ps" \
+    [string map {\\ {}} [[$iterm getInst] getName]] [llength $flops] $before_first $before_last \
+    $first $last $latest]
 }
 
 # Core-domain sinks: everything below the root buffers, leaving out the divider on the clock net
