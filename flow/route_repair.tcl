@@ -52,9 +52,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Balance the gated branches, then repair setup and hold, on the extracted wires
+# Balance the gated branches, delay the scan hops between domains, then repair setup and hold, on
+# the extracted wires
 global_route -start_incremental
 source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
+source [file join [file dirname [file normalize [info script]]] scan_hold.tcl]
 print_slack balanced
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -1,0 +1,84 @@
+# Scan hops between clock domains
+
+# In shift mode the test mux hands clk to the AXI domain through a tree of its own, which reaches
+# the AXI flops up to 25 ps after the core flops at FF, while the functional constraints never time
+# a hop from one domain into the other at one clock. Each scan hop that crosses between the domains
+# therefore gets a delay cell in front of its scan input.
+
+set scan_hold_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+
+# Flops below a clock net, through the tree's buffers
+proc domain_flops {net} {
+  set flops {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![string match "ICG*" [$master getName]]} {
+          dict set flops $inst 1
+        } elseif {[string match "BUF*" [$master getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $flops
+}
+
+# Flop that drives a net, through buffers and delay cells, or NULL
+proc driving_flop {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    set master [$driver getMaster]
+    if {[$master isSequential]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|HB)} [$master getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
+# Find the AXI-domain flops below the test mux
+set axi_flops {}
+foreach inst [$block getInsts] {
+  if {[string map {\\ {}} [$inst getName]] eq "u_clk_rst/u_clk_mux/u_mux"} {
+    set axi_flops [domain_flops [[$inst findITerm Y] getNet]]
+  }
+}
+if {![dict size $axi_flops]} {
+  error "scan_hold: no flops below the test clock mux"
+}
+
+# Put a delay cell in front of each scan input whose chain comes from the other domain
+set scan_hold_count 0
+foreach inst [$block getInsts] {
+  set input [$inst findITerm SI]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+  set source [driving_flop [$input getNet]]
+  if {$source eq "NULL"} continue
+  if {[dict exists $axi_flops $inst] == [dict exists $axi_flops $source]} continue
+  set feed [$input getNet]
+  set cell [odb::dbInst_create $block $scan_hold_master "scanhold_$scan_hold_count"]
+  set output [odb::dbNet_create $block "scanhold_net_$scan_hold_count"]
+  incr scan_hold_count
+  $input disconnect
+  [$cell findITerm A] connect $feed
+  [$cell findITerm Y] connect $output
+  $input connect $output
+  lassign [$inst getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+puts "scan_hold: [dict size $axi_flops] AXI-domain flops, $scan_hold_count scan hops between domains delayed"
