@@ -69,12 +69,12 @@ A cover marked "not yet run" has no result yet.
      - 6,700 macro input pins need 60 ps of hold against 31 ps of flop clock to output at FF. Four hold cells a pin make 9.6% of cell area, over 7%.
      - high
      - Each macro clocked from its write-side flops' leaf net about 30 ps early, inside the 60 ps skew. HB cells serve the rest and count in the estimate.
-     - hold-buffer area script, run r07: 2.50% of cell area after routing and repair
+     - hold-buffer area script, run r11: 2.73% of cell area on the final layout
    * - B2
      - Over the transpose columns (about 1.9 W/mm2), one feed point per bump at a 50 um pitch gives about 3.2% IR drop, over 2.5%.
      - high
      - Bumps are 16 um pads, fed at every M9 strap under the pad, about 1.9%.
-     - sign-off ``ir`` check on the first routed pass (not yet run)
+     - sign-off ``ir`` check, run r11: 16.5% on VDD and 15.4% on VSS with the bump feed points, so the finding is still open. The grid has no strap across the core rows below M9, so the M9 straps that no pad covers are fed only through the cell rails, and the M8 straps of the plan are still to be added.
    * - B3
      - Same case as R7, with 112,000 cells passing the size check and hold cells adding more.
      - medium
@@ -84,12 +84,12 @@ A cover marked "not yet run" has no result yet.
      - With the divider balanced among the core flops, its clock arrives at about 275 ps, and ``clk_axi`` reaches its flops at about 480 ps, over 450.
      - medium
      - Divider clocked from the root ahead of the unit gates, outside the core skew group.
-     - clock report, run r07: ``clk_axi`` insertion 303 ps at SS
+     - clock report, run r11: ``clk_axi`` insertion 323.2 ps at SS
    * - B5
      - A core sized from 13,000 um2 of synthesized cells ends at 66 to 70% once scan, tree, repair and hold cells are added.
      - medium
      - Estimate allows 20% growth, first outline 311 x 195 um, outline set at RTL freeze from the first routed pass.
-     - utilization script, run r07: 62.5% after routing and repair, on a core of 314.06 x 196.56 um
+     - utilization script, run r11: 62.7% on the final layout, on a core of 314.06 x 196.56 um
    * - C1
      - A matrix write arrives while pass 1 reads its matrix macro every cycle for a long run of TUs. Waiting for an idle port cycle holds the AXI write, and ``s_axi_bvalid`` never rises while traffic lasts.
      - high
@@ -104,7 +104,7 @@ A cover marked "not yet run" has no result yet.
      - A synchronous-reset flop fed straight from a synchronizer sees its output fall at any point of a cycle, and may go metastable or reset a cycle apart from its neighbours.
      - medium
      - Two more flops after each synchronizer drive every synchronous reset.
-     - no simulation shows metastability; the reset unit's structure, and sign-off's ``crossings`` check, which passes on the final layout of run r07 with the reset crossings listed
+     - no simulation shows metastability; the reset unit's structure, and sign-off's ``crossings`` check, which passes on the final layout of run r11 with the reset crossings listed
    * - C4
      - With ``coef_ready`` and ``resid_valid`` reset through the staged reset, both stay high for several cycles after ``rst_n`` asserts, so beats move into or out of a core that is being reset.
      - high
@@ -114,7 +114,7 @@ A cover marked "not yet run" has no result yet.
      - A shift-mode constraint with ``scan_en`` set to 1 times only the shift paths, so the capture cycle, with every gate open and the AXI domain on ``clk``, is not timed in any mode.
      - medium
      - The shift-mode constraints set only ``test_mode`` = 1 and leave ``scan_en`` free, so shift and capture paths are both timed at 5 ns.
-     - shift-mode constraints; sign-off's slack check on the final layout of commit ``9c64dbf`` passes in both modes (shift hold +2.9 ps at FF)
+     - shift-mode constraints; sign-off's slack check found a scan hop between the clock domains 1.2 ps short of hold in shift mode at FF (run r11), and passes in both modes once such hops have a delay cell (run r12, shift hold +2.1 ps at FF)
    * - C6
      - With ``axi_phase`` reset by the core reset, it reads 0 while ``clk_axi`` keeps running, and the fabric loses its alignment while the AXI registers still answer.
      - medium

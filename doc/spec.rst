@@ -604,7 +604,7 @@ Utilization is the area of standard cells (taps, scan, clock and repair buffers 
 At 63%, (21,192 + 15,600) / 0.63 = 58,400 um2, or 306 x 191 um at 1.6:1.
 The first outline is 311 x 195 um (60,645 um2), which puts the estimate at 60.7% and leaves room for cells up to 17,000 um2 (31% over synthesis) before 63%.
 The outline is set at RTL freeze from the cell area of the first routed pass.
-The first routed passes (runs r04 and r07) needed about 17,700 um2 of cells after the tree, hold and repair buffers, so the core is now 314.06 x 196.56 um (61,731 um2), which lands at 62.5% after the repair that follows routing.
+The first routed passes (runs r04 and r07) needed about 17,700 um2 of cells after the tree, hold and repair buffers, so the core is now 314.06 x 196.56 um (61,731 um2), which lands at 62.7% on the final layout of run r11.
 
 Macros stand in columns in unit order, from west to east: scaling list, tile, LFNST kernels, pass-1 matrices, transpose, pass-2 matrices, reorder.
 Every macro has its pins on M4 along its west edge.
@@ -715,6 +715,9 @@ The feed points of a bump are the M9 straps of its rail that pass under its pad.
      - about 1.9%
 
 The macro powers are the requirements' estimates, and the drop is an estimate until sign-off's IR check runs on the first routed pass.
+That check, fed at the bumps (``signoff/iqit.bumps.toml``), reads 16.5% on VDD and 15.4% on VSS on the grid of run r11.
+That grid has M8 straps only over the macros, so the M9 straps that no pad covers reach the bumps only through the cell rails.
+M8 straps across every row of the core are needed, and the M2 stacks of the other rail then have to stop short of them.
 The 2.5% is the block's share from the bump feed points down.
 The SoC's package and bump drop comes on top.
 

@@ -81,3 +81,30 @@ Figures are at the slow corner (SS) for setup and the fast corner (FF) for hold,
      - 0
      - 418 deck markers
      - 17,083 cells
+   * - r10
+     - ``ca7160f``
+     - final, GDS, and CI on a clean clone
+     - +4.2
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 62.5% of 61,731 um2 core
+   * - r11
+     - ``c2487ec``
+     - ``make signoff`` on a clean clone
+     - +3.9 (flow), -1.2 hold in shift at FF (sign-off)
+     - 0
+     - +10.1
+     - 0
+     - see r11
+     - 62.7%
+   * - r12
+     - ``706d668``
+     - ``make signoff`` on a clean clone
+     - +9.5 (sign-off)
+     - 0
+     - +2.1 (sign-off, shift at FF)
+     - 0
+     - see r12
+     - 62.7%
