@@ -4,7 +4,7 @@ Runs
 Each run that decided something has a record beside this table.
 Runs r01 to r09 were made in a working history that was not kept: the commit names in their records are of that history, and the files as they stood after run r09 make up the first commits of this repository.
 Run r10 repeats the full flow at a commit of this repository.
-``signoff.csv`` is written by the sign-off command's ``--record`` in a whole run (run r11), and later whole runs are compared with it.
+``signoff.csv`` is written by the sign-off command's ``--record`` in a whole run (run r12), and later whole runs are compared with it.
 Figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, with ideal clocks before the clock tree.
 
 .. list-table::

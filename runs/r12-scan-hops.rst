@@ -35,3 +35,19 @@ Its flow gave the figures of run r11 up to the repair stage, and the same clock 
    * - Hold cells, after repair
      - 2.73%
      - 2.72%
+
+The whole sign-off run took 69 minutes with 6 jobs, and wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL iqit (not signed off): 26 passed; failed: ir, drc, record
+   FAIL  ir      drop/VDD: 16.457 % (at most 2.5), 115 mV at u_coef_tile/g_macro[5].u_sram/u_mem
+                 drop/VSS: 15.361 % (at most 2.5), 108 mV at u_reorder/g_macro[5].u_sram/u_mem
+   FAIL  drc     nothing fails under the pending rows iqit:drc:rule/M6.W.2 and rule/V7.M7.EN.1: remove the rows
+   FAIL  record  nothing fails under the pending row iqit:record: remove the row
+   PASS  slack   48 of 48 items passed
+                 figures: setup_slack_ns=0.009526 hold_slack_ns=0.002087
+
+The run used the pending list of its commit, which still held the DRC, clock-skew and record rows of run r09.
+The list committed after it holds only the two IR rows, so the same layout now leaves only the IR drop open.
+That is the one target of the first full pass that is still missed.
