@@ -42,6 +42,7 @@ ci-flow: final
 
 # Sign-off of the whole block and the project's own checks
 signoff: final
+	python3 scripts/bump_sources.py --def $(FINAL_DIR)/$(DESIGN).def --out $(FINAL_DIR)/$(DESIGN).bumps.toml
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=repair

@@ -64,3 +64,9 @@ scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and is released through a two-flop synchronizer of its own domain, and the divider's hold synchronizer takes both"
+
+# The IR check's bump feed points (signoff/iqit.bumps.toml, written by make bumps) belong to the
+# layout just built: make signoff writes them again beside the final layout.
+[[rebuilt]]
+committed = "signoff/iqit.bumps.toml"
+built = "build/iqit/final/iqit.bumps.toml"
