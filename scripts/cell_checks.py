@@ -71,8 +71,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", default="build/iqit/place/iqit.def")
     parser.add_argument("--platform", default=str(PLATFORM))
-    parser.add_argument("--hold-pattern", default=r"(^|/)hold\d+$",
-                        help="instance names that the hold repair gives its buffers")
+    parser.add_argument("--hold-pattern", default=r"(^|/)(hold|scanhold_)\d+$",
+                        help="instance names of hold buffers: the hold repair's, and the delay cells on "
+                             "scan hops between the clock domains")
     parser.add_argument("--before", help="DEF of the same stage before hold repair; buffers new since then count "
                                          "as hold buffers in place of the name pattern")
     args = parser.parse_args()
