@@ -20,6 +20,8 @@ PIN_SIDES = [
     ("test_mode", "south"),
 ]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+# Widest distance in um between the M8 straps of one rail, and from the die edge to the first
+STRAP_GAP = 6.48
 ORIENTATIONS = {"N", "FN"}
 USERS_DECISIVE = 0.7
 
@@ -451,17 +453,28 @@ def check_grid(report, layout, masters):
     by_layer = {}
     for stripe in stripes:
         by_layer.setdefault(stripe["layer"], []).append(stripe)
-    for layer in ("M8", "M9"):
+    for layer in ("M7", "M8", "M9"):
         nets = {s["net"] for s in by_layer.get(layer, [])}
         report.check(f"{layer} straps", {"VDD", "VSS"} <= nets, f"{len(by_layer.get(layer, []))} shapes on {sorted(nets)}")
+    # The M8 straps cross the whole die from west to east, no more than STRAP_GAP apart for each rail
+    die = layout["die"]
+    gaps = {}
+    for net in ("VDD", "VSS"):
+        ys = sorted((s["box"][1] + s["box"][3]) / 2 for s in by_layer.get("M8", [])
+                    if s["net"] == net and s["box"][0] <= die[0] + 0.5 and s["box"][2] >= die[2] - 0.5)
+        edges = [ys[0] - die[1], *(b - a for a, b in zip(ys, ys[1:])), die[3] - ys[-1]] if ys else [die[3] - die[1]]
+        gaps[net] = (len(ys), max(edges))
+    report.check("M8 straps across the die", all(count and gap <= STRAP_GAP + 0.005 for count, gap in gaps.values()),
+                 ", ".join(f"{net} {count} straps, widest gap {gap:.2f} um" for net, (count, gap) in gaps.items())
+                 + f", at most {STRAP_GAP} um")
     macro_boxes = [outline(c, masters) for c in layout["components"].values()
                    if c["placed"] and masters.get(c["master"], {}).get("class", "").startswith("BLOCK")]
     stray = [s for layer in ("M5", "M6") for s in by_layer.get(layer, [])
              if not any(inside(s["box"], box, 1.0) for box in macro_boxes)]
     report.check("M5 and M6 straps over macros", not stray, f"{sum(len(by_layer.get(l, [])) for l in ('M5', 'M6'))} shapes"
                  + (f", {len(stray)} away from macros" if stray else ""))
-    others = [l for l in ("M3", "M4", "M7") if by_layer.get(l)]
-    report.check("no straps on M3, M4, M7", not others, f"straps on {others}" if others else "none")
+    others = [l for l in ("M3", "M4") if by_layer.get(l)]
+    report.check("no straps on M3, M4", not others, f"straps on {others}" if others else "none")
     high = sorted(l for l in layout["signal_layers"] if LAYER_ORDER.index(l) > LAYER_ORDER.index("M7"))
     report.check("signal wiring", not high, "M7 or below" + (f", but on {high}" if high else "")
                  + ("" if layout["signal_layers"] else " (not routed yet)"))
