@@ -74,7 +74,7 @@ A cover marked "not yet run" has no result yet.
      - Over the transpose columns (about 1.9 W/mm2), one feed point per bump at a 50 um pitch gives about 3.2% IR drop, over 2.5%.
      - high
      - Bumps are 16 um pads, fed at every M9 strap under the pad, about 1.9%.
-     - sign-off ``ir`` check, run r11: 16.5% on VDD and 15.4% on VSS with the bump feed points, so the finding is still open. The grid has no strap across the core rows below M9, so the M9 straps that no pad covers are fed only through the cell rails, and the M8 straps of the plan are still to be added.
+     - sign-off ``ir`` check with the bump feed points, run r13: 1.93% on VDD and 2.32% on VSS, under 2.5%. Run r11 read 16.5% and 15.4% on a grid with no strap across the core rows below M9; the rails now stop at M7 straps, and M8 straps cross the whole core to spread each bump's current.
    * - B3
      - Same case as R7, with 112,000 cells passing the size check and hold cells adding more.
      - medium

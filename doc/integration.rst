@@ -112,9 +112,10 @@ The 785 ps AXI budgets allow a route across the fabric.
 Power
 -----
 
-The block's grid has straps on M8 (east to west) and M9 (north to south), and signals use only M1 to M7.
+The block's grid has straps on M7 and M9 (north to south) and M8 (east to west), and signals use only M1 to M7; M8 and M9 carry only the grid.
+The M9 straps are 1.944 um wide on a pitch of 6.48 um for each rail.
 The SoC's bumps land on the block's M9 straps, 16 um pads on a 50 um pitch for each rail.
-The block's IR drop is analysed with each bump fed at every M9 strap of its rail under its pad, about 24 bumps a rail.
+The block's IR drop is analysed with each bump fed at every M9 strap of its rail whose centre line lies under its pad, 21 bumps on VDD and 24 on VSS.
 If the SoC places bumps differently, the block's IR drop must be checked again.
 
 The block's share of static IR drop is 2.5% of the supply on each rail, counted from the bump feed points.

@@ -681,12 +681,12 @@ Pins on the west and east edges are on M4 and M6, and on the north and south edg
 Power grid
 ----------
 
-Signals route on M1 to M7, and power on M8 and M9.
-The M1 and M2 rails follow the cell rows and are joined to the M9 straps by via stacks of two cuts a level, so that the stacks block few signal tracks.
-M9 straps run north to south, 1.08 um wide on a pitch of 6.48 um for each rail, so that at least two pass under every bump pad.
-Over the macros, M5 straps reach the M4 supply pins and M8 straps run east to west between the M5 and M9 straps.
-The M8 straps over the macros are 0.544 um wide, because the stack from M5 to M8 leaves an M6 landing as tall as the M8 strap is wide, and M6 may be at most 640 nm across its direction.
-That stack also keeps to one column of cuts, so that each V7 stays well inside the 0.12 um M7 landing.
+Signals route on M1 to M7; power has M7 straps and all of M8 and M9.
+The M1 and M2 rails follow the cell rows and are joined to M7 straps, which run north to south, 0.544 um wide on a pitch of 6.48 um for each rail, by via stacks of two cuts a level, so that the stacks block few signal tracks on M3 to M6.
+M8 straps run east to west across the whole core, 1.6 um wide on a pitch of 6.48 um for each rail, and M9 straps run north to south, 1.944 um wide on a pitch of 6.48 um for each rail, so that at least two pass under every bump pad.
+The rail stacks stop at M7, so that no stack of one rail has to pass an M8 strap of the other.
+The M8 straps spread each bump's current sideways to the M9 straps that no pad covers.
+Over the macros, M5 straps reach the M4 supply pins and M6 straps, 0.544 um wide, join them to the M7 straps; M6 may be at most 640 nm across its direction.
 
 The SoC's bumps are 16 um pads on a 50 um pitch for each rail and land on M9.
 The feed points of a bump are the M9 straps of its rail that pass under its pad.
@@ -714,10 +714,11 @@ The feed points of a bump are the M9 straps of its rail that pass under its pad.
    * - Drop with every M9 strap under the pad fed
      - about 1.9%
 
-The macro powers are the requirements' estimates, and the drop is an estimate until sign-off's IR check runs on the first routed pass.
-That check, fed at the bumps (``signoff/iqit.bumps.toml``), reads 16.5% on VDD and 15.4% on VSS on the grid of run r11.
-That grid has M8 straps only over the macros, so the M9 straps that no pad covers reach the bumps only through the cell rails.
-M8 straps across every row of the core are needed, and the M2 stacks of the other rail then have to stop short of them.
+The macro powers are the requirements' estimates, and the table is an estimate made before sign-off's IR check ran on a routed pass.
+That check, fed at the bumps (``signoff/iqit.bumps.toml``), read 16.5% on VDD and 15.4% on VSS on the grid of run r11, which had M8 straps only over the macros: the M9 straps that no pad covered reached the bumps only through the cell rails.
+On the grid above it reads 1.93% on VDD and 2.32% on VSS (run r13).
+The check counts 233 mW in the workload, of which 193 mW is in the macros: their Liberty power, with the requirements' estimates of the table added to it.
+The worst VSS point, 16.2 mV, is at a clock buffer of the tree's third level, against about 8 mV around it, so the VSS margin is 1.3 mV.
 The 2.5% is the block's share from the bump feed points down.
 The SoC's package and bump drop comes on top.
 

@@ -4,7 +4,7 @@ Runs
 Each run that decided something has a record beside this table.
 Runs r01 to r09 were made in a working history that was not kept: the commit names in their records are of that history, and the files as they stood after run r09 make up the first commits of this repository.
 Run r10 repeats the full flow at a commit of this repository.
-``signoff.csv`` is written by the sign-off command's ``--record`` in a whole run (run r12), and later whole runs are compared with it.
+``signoff.csv`` is written by the sign-off command's ``--record`` in a whole run (now run r13), and later whole runs are compared with it.
 Figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, with ideal clocks before the clock tree.
 
 .. list-table::
@@ -108,4 +108,13 @@ Figures are at the slow corner (SS) for setup and the fast corner (FF) for hold,
      - +2.1 (sign-off, shift at FF)
      - 0
      - see r12
+     - 62.7%
+   * - r13
+     - ``676625c``
+     - ``make signoff`` on a clean clone, SIGNOFF PASS
+     - +14.5 (sign-off)
+     - 0
+     - +10.5 (sign-off, FF)
+     - 0
+     - 0 judged markers
      - 62.7%
