@@ -88,3 +88,5 @@ The pending list of the commit was empty.
    SIGNOFF PASS iqit: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 What the run leaves out, as its notes say: the DRC deck judged 128 of the 640 windows of the die (the grid alone was run over the whole die before, see above); the sign-off rtl check rests 1,144 of 68,769 compare points on random simulation, while the project's equivalence run proves the layout netlist against the synthesized one and that against the RTL; the macros are black boxes with typical-only timing views; the IR drop is static.
+
+After the whole run, ``signoff run --only drc --seed 2`` on the same build drew another 128 windows and passed too (3 of 3 items, no judged marker; 169,602 markers in 14 stock rules).
