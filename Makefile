@@ -31,8 +31,12 @@ early: $(PLACE_DIR)/$(DESIGN).odb
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DIR)/$(DESIGN).def --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_JOBS)
 
 # Continuous integration
+# CI runs the checks on the sources at one job. In a CI run at four jobs, the sign-off command
+# once could not start a bench script that it had just written ("Text file busy": the file was
+# still open for writing) and failed the mutants check with no verdict; the bench and coverage
+# checks run the bench too.
 ci-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci -j 1
 
 ci-flow: final
 	$(MAKE) --no-print-directory early
