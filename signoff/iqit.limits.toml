@@ -83,3 +83,10 @@ min = 534
 [[goal]]
 figure = "bench_latency_4x4_lfnst_cycles"
 max = 74
+
+# Outline at RTL freeze: 63% utilization of the 38,711 um2 of standard cells and macros measured
+# then, at 1.6:1 with a 1.08 um die margin, held within 62.5% to 63.5%
+[[goal]]
+figure = "die_area_um2"
+min = 62050
+max = 63050
