@@ -26,9 +26,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_A
 
 # Floorplan
 # The core holds the cell area of the routed design and the macros at 63% utilization, 1.6 times as
-# wide as it is tall. CORE_CELL_AREA is the standard-cell area that the last routed pass measured,
-# with a little room for the repair after routing, so that the routed design lands just under 63%.
-export CORE_CELL_AREA = 17700
+# wide as it is tall. CORE_CELL_AREA is the standard-cell area, taps included, that the last routed
+# pass measured (run r13).
+export CORE_CELL_AREA = 17513
 export CORE_UTILIZATION_TARGET = 63
 export CORE_ASPECT = 1.6
 export CORE_DIE_MARGIN = 1.08
