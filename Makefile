@@ -10,7 +10,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: all model bench mutants early ci-bench ci-flow signoff bumps
+.PHONY: all model bench mutants early ci-bench ci-coverage ci-mutants ci-flow ci-placed ci-routed ci-layout \
+  signoff bumps
 
 all: place
 
@@ -31,17 +32,33 @@ early: $(PLACE_DIR)/$(DESIGN).odb
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DIR)/$(DESIGN).def --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_JOBS)
 
 # Continuous integration
-# CI runs the checks on the sources at one job. In a CI run at four jobs, the sign-off command
-# once could not start a bench script that it had just written ("Text file busy": the file was
-# still open for writing) and failed the mutants check with no verdict; the bench and coverage
-# checks run the bench too.
+# Each check on the sources runs in a sign-off run of its own at one job, so that .ci/run can start
+# them side by side. In a run at four jobs the sign-off command once could not start a bench
+# script that it had just written ("Text file busy": the file was still open for writing) and
+# failed the mutants check with no verdict.
 ci-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci -j 1
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench -j 1
 
-ci-flow: final
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory equivalence
+ci-coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/ci-coverage -j 1
+
+ci-mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/ci-mutants -j 1
+
+# Judge the placed design while the tree and routing run, then prove and judge the routed one
+ci-flow: place
+	$(MAKE) --no-print-directory -j 2 ci-placed ci-routed
+
+# The placed database is taken as made, so that this branch never rewrites the stage stamps that
+# the routing branch reads at the same time.
+ci-placed: place
+	$(MAKE) --no-print-directory -o $(PLACE_DIR)/$(DESIGN).odb early
+	$(MAKE) --no-print-directory -o $(PLACE_DIR)/$(DESIGN).odb check-floorplan
+
+ci-routed: final
+	$(MAKE) --no-print-directory -j 2 equivalence ci-layout
+
+ci-layout: final
 	$(SIGNOFF) run $(CONFIG) --only lock,routing,slack --out $(SIGNOFF_OUT)/ci-layout -j $(SIGNOFF_JOBS)
 
 # Sign-off of the whole block and the project's own checks
