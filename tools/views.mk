@@ -44,21 +44,28 @@ $(EQCHECK_SYNTH_DIR)/pass.rpt: $(DESIGN_DIR)/stamps/eqcheck-synth.inputs
 
 eqcheck-synth: $(EQCHECK_SYNTH_DIR)/pass.rpt
 
-# Layout netlist against the synthesized netlist
-# The flow removes the registers that synthesis kept although nothing reads them, and a proof
-# straight from the RTL then finds no register pairing in 20 minutes. Register names
-# survive the layout, so the layout netlist is proved against the synthesized netlist, and that
-# one against the RTL above.
+# Layout netlist against the RTL
+# The layout netlist is proved straight against the RTL's reference. EQCHECK_LAYOUT_GOLDEN=synth
+# proves it against the synthesized netlist instead, whose register names survive the layout.
+EQCHECK_LAYOUT_GOLDEN ?= rtl
 EQCHECK_LAYOUT_DIR := $(EQCHECK_DIR)/$(EQCHECK_STAGE)
 EQCHECK_STAGE_DB := $(DESIGN_DIR)/$(EQCHECK_STAGE)/$(DESIGN).odb
 EQCHECK_STAGE_NETLIST := $(if $(filter final,$(EQCHECK_STAGE)),$(FINAL_DIR)/$(DESIGN).v)
 EQCHECK_STAGE_FILES := $(if $(EQCHECK_STAGE_NETLIST),$(FINAL_DIR)/$(DESIGN).gds $(EQCHECK_STAGE_NETLIST),\
   $(EQCHECK_STAGE_DB) scripts/stage_netlist.tcl)
-$(eval $(call content_stamp,eqcheck-$(EQCHECK_STAGE),$(SYNTH_NETLIST) $(EQCHECK_STAGE_FILES) scripts/drop_ports.py,))
+EQCHECK_GOLDEN_FILES := $(if $(filter synth,$(EQCHECK_LAYOUT_GOLDEN)),$(SYNTH_NETLIST),\
+  $(EQCHECK_REF_DIR)/$(DESIGN).v)
+$(eval $(call content_stamp,eqcheck-$(EQCHECK_STAGE),$(EQCHECK_GOLDEN_FILES) $(EQCHECK_STAGE_FILES) scripts/drop_ports.py,\
+  $(EQCHECK_LAYOUT_GOLDEN)))
 
 $(EQCHECK_LAYOUT_DIR)/pass.rpt: $(DESIGN_DIR)/stamps/eqcheck-$(EQCHECK_STAGE).inputs
 	@rm -rf $(@D) && mkdir -p $(@D)/in
-	python3 scripts/drop_ports.py $(SYNTH_NETLIST) $(@D)/in/synth.v --port scan_out
+ifeq ($(EQCHECK_LAYOUT_GOLDEN),synth)
+	python3 scripts/drop_ports.py $(SYNTH_NETLIST) $(@D)/in/golden.v --port scan_out
+else
+	cp $(EQCHECK_REF_DIR)/$(DESIGN).v $(@D)/in/golden.v
+	cp $(EQCHECK_REF_DIR)/$(DESIGN).v.boxes $(@D)/in/golden.v.boxes
+endif
 ifeq ($(EQCHECK_STAGE_NETLIST),)
 	STAGE_DB=$(EQCHECK_STAGE_DB) NETLIST_OUT=$(@D)/layout.v \
 	  $(LAYPNR) -exit scripts/stage_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
@@ -66,8 +73,13 @@ ifeq ($(EQCHECK_STAGE_NETLIST),)
 else
 	python3 scripts/drop_ports.py $(EQCHECK_STAGE_NETLIST) $(@D)/in/netlist.v --port scan_out
 endif
+ifeq ($(EQCHECK_LAYOUT_GOLDEN),synth)
 	$(EQCHECK_PROVE) $(@D) "$(EQCHECK_STAGE) netlist against the synthesized netlist" \
-	  in/synth.v in/netlist.v false
+	  in/golden.v in/netlist.v false
+else
+	$(EQCHECK_PROVE) $(@D) "$(EQCHECK_STAGE) netlist against the RTL" \
+	  "in/golden.v in/golden.v.boxes" "in/netlist.v in/golden.v.boxes" true
+endif
 	cp $(@D)/verdict.rpt $@
 
 eqcheck: $(EQCHECK_SYNTH_DIR)/pass.rpt $(EQCHECK_LAYOUT_DIR)/pass.rpt
