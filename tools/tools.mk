@@ -134,7 +134,8 @@ place: $(PLACE_DIR)/$(DESIGN).odb
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DIR)/$(DESIGN).odb
-	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/$(DESIGN).def --config flow/config.mk
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --def $(PLACE_DIR)/$(DESIGN).def \
+	  --config flow/config.mk
 
 # Time a stage from the date its folder's start file was written
 define stage_start
@@ -173,19 +174,32 @@ $(CTS_DIR)/$(DESIGN).odb: $(DESIGN_DIR)/stamps/cts.inputs
 
 cts: $(CTS_DIR)/$(DESIGN).odb
 
-# Clock report of a saved stage (cts, route or repair): insertion and skew by branch at the slow corner
+# Clock report of a saved stage (cts, route, repair or final): insertion and skew by branch at the slow
+# corner. This target also judges the clock targets, in ps, and fails on a miss or on a figure that it
+# could not measure. The stage builds write the same report without judging it.
 CLOCK_REPORT = $(ORFS) RUN_SCRIPT=$(abspath scripts/clock_report.tcl) run
-CLOCK_STAGE ?= cts
+CLOCK_STAGE ?= repair
+CLOCK_MAX_SKEW ?= 60
+CLOCK_MAX_INSERTION ?= 380
+CLOCK_MAX_INSERTION_AXI ?= 450
 
 CLOCK_STAGE_NAME = $(if $(filter cts,$(CLOCK_STAGE)),4_cts,5_2_route)
+CLOCK_OUT = $(DESIGN_DIR)/$(CLOCK_STAGE)
 
 clock-report:
-	cp $(DESIGN_DIR)/$(CLOCK_STAGE)/$(DESIGN).odb $(ORFS_RESULTS)/$(CLOCK_STAGE_NAME).odb
-	cp $(DESIGN_DIR)/$(CLOCK_STAGE)/$(DESIGN).sdc $(ORFS_RESULTS)/$(CLOCK_STAGE_NAME).sdc
-	STAGE_NAME=$(CLOCK_STAGE_NAME) STAGE_OUT=$(DESIGN_DIR)/$(CLOCK_STAGE) \
-	  STAGE_PARASITICS=$(if $(filter cts,$(CLOCK_STAGE)),placement,extraction) $(CLOCK_REPORT) > $(DESIGN_DIR)/$(CLOCK_STAGE)/clock_report.log 2>&1 \
-	  || { tail -20 $(DESIGN_DIR)/$(CLOCK_STAGE)/clock_report.log; exit 1; }
-	cat $(DESIGN_DIR)/$(CLOCK_STAGE)/clock.rpt
+	@rm -f $(CLOCK_OUT)/clock.rpt
+	cp $(CLOCK_OUT)/$(DESIGN).odb $(ORFS_RESULTS)/$(CLOCK_STAGE_NAME).odb
+	cp $(CLOCK_OUT)/$(DESIGN).sdc $(ORFS_RESULTS)/$(CLOCK_STAGE_NAME).sdc
+	STAGE_NAME=$(CLOCK_STAGE_NAME) STAGE_OUT=$(CLOCK_OUT) \
+	  STAGE_PARASITICS=$(if $(filter cts,$(CLOCK_STAGE)),placement,extraction) CLOCK_CHECK=1 \
+	  CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) \
+	  CLOCK_MAX_INSERTION_AXI=$(CLOCK_MAX_INSERTION_AXI) \
+	  $(CLOCK_REPORT) > $(CLOCK_OUT)/clock_report.log 2>&1; status=$$?; \
+	  if [ -f $(CLOCK_OUT)/clock.rpt ]; then cat $(CLOCK_OUT)/clock.rpt; fi; \
+	  if [ $$status -eq 0 ] && grep -qx 'CLOCK CHECKS PASS' $(CLOCK_OUT)/clock.rpt; then exit 0; fi; \
+	  grep -q '^CLOCK CHECKS FAIL' $(CLOCK_OUT)/clock.rpt 2>/dev/null \
+	    || { tail -20 $(CLOCK_OUT)/clock_report.log; echo "clock-report: FAIL, no verdict in $(CLOCK_OUT)/clock.rpt"; }; \
+	  exit 1
 
 # Global route
 GRT_DIR := $(DESIGN_DIR)/groute
