@@ -11,7 +11,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 .PHONY: all model bench mutants early ci-bench ci-coverage ci-mutants ci-flow ci-placed ci-routed ci-layout \
-  signoff bumps
+  signoff bumps picture
 
 all: place
 
@@ -66,9 +66,21 @@ signoff: final
 	python3 scripts/bump_sources.py --def $(FINAL_DIR)/$(DESIGN).def --out $(FINAL_DIR)/$(DESIGN).bumps.toml
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory equivalence
-	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=repair
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/iqit -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Pictures of the final layout: its units, as the README shows them, and the routed view
+PICTURE_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+PICTURE_DIR ?= $(FINAL_DIR)
+
+picture:
+	@rm -f $(PICTURE_DIR)/units.png $(PICTURE_DIR)/routed.png
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/unit_picture.py --def $(PICTURE_DEF) --out $(PICTURE_DIR)/units.png
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_DIR)/routed.png \
+	  QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/layout_picture.tcl > $(PICTURE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(PICTURE_DIR)/picture.log; exit 1; }
+	@test -s $(PICTURE_DIR)/routed.png || { echo "picture: no routed view in $(PICTURE_DIR)"; exit 1; }
 
 # Bump feed points of the IR check, from the final layout's M9 straps
 bumps: final

@@ -10,7 +10,8 @@ Views
 -----
 
 The Makefile builds every view from the repository's own checkout.
-``make final`` writes the GDS, DEF, netlist and SPEF into ``build/iqit/final/``, ``make views`` collects them with the abstract LEF, the Liberty views and the SDCs in ``build/iqit/views/``, and ``make clock-report CLOCK_STAGE=repair`` writes the clock report.
+``make final`` writes the GDS, DEF, netlist and SPEF into ``build/iqit/final/``, ``make views`` collects them with the abstract LEF, the Liberty views and the SDCs in ``build/iqit/views/``, and ``make clock-report`` writes the clock report of the repaired layout into ``build/iqit/repair/clock.rpt``.
+The clock report fails when the skew or an insertion misses its target.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ The Makefile builds every view from the repository's own checkout.
    * - SDC
      - one file for each mode, ``func`` and ``shift``; both source the sign-off command's ``sdc.tcl`` for the port budgets, so a resolved copy is needed where that file is absent
    * - Clock report
-     - insertion and skew for each gated branch and for ``clk_axi``, at SS and FF
+     - insertion (least, mean and latest arrival) and skew at SS for each gated branch, the whole ``clk`` domain with its SRAM clock pins, and ``clk_axi``, with a pass or fail against each clock target
 
 The kit's SRAM macros are abstracts with a typical-only Liberty and no layout.
 The GDS refers to them by name, and every timing figure that runs through them, the Liberty abstract's included, is an estimate.
@@ -42,6 +43,7 @@ Clocks
 ``clk`` is the only clock input, 1.4 GHz (714 ps), at the middle of the north edge.
 The block divides it by two for its AXI domain (``clk_axi``, 700 MHz), which has no port.
 Insertion inside the block is at most 380 ps for ``clk`` and 450 ps for ``clk_axi``, given in the clock report.
+The clock report also gives the insertion at the ``clk`` pin that the SoC's tree balances the block to, the mean arrival over the core domain's flops and SRAM clock pins: 338.1 ps at SS with 5% OCV (304.1 to 354.9 ps) on the layout of run r13.
 
 ``axi_phase`` is 1 in the ``clk`` cycle that ends on a rising edge of ``clk_axi``.
 The fabric clocks its side of the AXI4-Lite port at 700 MHz in phase with ``clk_axi``.

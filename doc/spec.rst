@@ -727,7 +727,7 @@ Clock tree
 
 ``clk`` enters at the middle of the north edge.
 Close to the root sit the divider, the bank of unit clock gates and the ungated branch.
-Each gated branch clocks its unit's flops and macros, and the clock report gives insertion and skew for each branch.
+Each gated branch clocks its unit's flops and macros, and the clock report gives insertion and skew for each branch and fails when a clock target is missed.
 
 .. list-table:: Insertion at SS (estimate)
    :header-rows: 1
@@ -783,7 +783,7 @@ The goals are at least 534 residuals per 1,000 cycles and at most 74 cycles of 4
 The project's own scripts measure what the command does not:
 
 - utilization of the placed design against 63%,
-- insertion and skew for each gated branch and for ``clk_axi``,
+- insertion and skew for each gated branch and each clock domain, against the clock targets,
 - the SLVT share of cells,
 - the area of hold cells against 7% of cell area,
 - standard-cell power with the clock running and no TU in flight, against 15% of the workload's, from the final netlist with extracted parasitics,

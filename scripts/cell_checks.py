@@ -2,11 +2,12 @@
 # Threshold-voltage, hold-buffer and utilization checks on a DEF
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
 
-PLATFORM = Path("/opt/orfs/flow/platforms/asap7")
+PLATFORM = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
 LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"]
 MACROS = ["fakeregfile_64x64", "fakeram7_64x256", "fakeram_256x128"]
 

@@ -3,11 +3,12 @@
 
 import argparse
 import gzip
+import os
 import re
 import sys
 from pathlib import Path
 
-PLATFORM = Path("/opt/orfs/flow/platforms/asap7")
+PLATFORM = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
 GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 FLAVORS = ["L", "R", "SL"]
 FLAVOR_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}

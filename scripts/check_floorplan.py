@@ -484,8 +484,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                                                          "platforms/asap7/lef"))
+    platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+    parser.add_argument("--lef-dir", default=os.path.join(platform, "lef"))
     parser.add_argument("--stage", choices=("placed", "routed"), default="placed")
     args = parser.parse_args()
 

@@ -66,32 +66,53 @@ proc sink_timing {iterm} {
   list [get_property $pin arrival_max_rise] [get_property $pin slew_max]
 }
 
-# Summarize a group of sinks: counts, insertion and skew of all sinks and of the flops alone
-proc summarize {name sinks} {
+# Measure a group of sinks: counts, insertion and skew of all sinks and of the flops alone
+proc measure {sinks} {
   set all {}
   set flops {}
   set macros 0
+  set untimed 0
   set slew 0.0
   foreach iterm $sinks {
-    lassign [sink_timing $iterm] arrival pin_slew
-    if {$arrival eq "" || $arrival eq "INF"} continue
-    lappend all $arrival
-    set slew [expr {max($slew, $pin_slew)}]
     if {[[[$iterm getInst] getMaster] isBlock]} {
       incr macros
-    } else {
+    }
+    lassign [sink_timing $iterm] arrival pin_slew
+    if {![string is double -strict $arrival]} {
+      incr untimed
+      continue
+    }
+    lappend all $arrival
+    set slew [expr {max($slew, $pin_slew)}]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
       lappend flops $arrival
     }
   }
-  if {![llength $all]} {
-    return [format "%-20s %6d sinks, none timed" $name [llength $sinks]]
+  set figures [dict create sinks [llength $sinks] flops [expr {[llength $sinks] - $macros}] macros $macros \
+    untimed $untimed]
+  if {[llength $all]} {
+    set low [tcl::mathfunc::min {*}$all]
+    set high [tcl::mathfunc::max {*}$all]
+    dict set figures min $low
+    dict set figures mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    dict set figures max $high
+    dict set figures skew [expr {$high - $low}]
+    dict set figures flop_skew [expr {[llength $flops] ? \
+      [tcl::mathfunc::max {*}$flops] - [tcl::mathfunc::min {*}$flops] : 0.0}]
+    dict set figures slew $slew
   }
-  set low [tcl::mathfunc::min {*}$all]
-  set high [tcl::mathfunc::max {*}$all]
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  set flop_skew [expr {[llength $flops] ? [tcl::mathfunc::max {*}$flops] - [tcl::mathfunc::min {*}$flops] : 0.0}]
-  format "%-20s %6d %6d %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f" $name [llength $flops] $macros \
-    $low $mean $high [expr {$high - $low}] $flop_skew $slew
+  return $figures
+}
+
+# Format the table row of a measured group
+proc row {name figures} {
+  if {![dict exists $figures max]} {
+    return [format "%-20s %6d %6d %7d  none timed" $name [dict get $figures flops] [dict get $figures macros] \
+      [dict get $figures untimed]]
+  }
+  format "%-20s %6d %6d %7d %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f" $name [dict get $figures flops] \
+    [dict get $figures macros] [dict get $figures untimed] [dict get $figures min] [dict get $figures mean] \
+    [dict get $figures max] [dict get $figures skew] [dict get $figures flop_skew] [dict get $figures slew]
 }
 
 # Find the clock gates, the divider and the test clock mux
@@ -114,17 +135,19 @@ foreach iterm [$root_net getITerms] {
 }
 
 # Report each gated branch, the ungated branch, the whole core domain and clk_axi
-set report [open $out/clock.rpt w]
-puts $report "Clock tree at the slow corner ($parasitics parasitics), late arrival in ps"
-puts $report [format "%-20s %6s %6s %6s %6s %6s %6s %6s %6s" branch flops macros min mean max skew \
+set report_file $out/clock.rpt
+file delete $report_file
+set report [open $report_file w]
+puts $report "Clock tree at the slow corner ($parasitics parasitics, the SDC's derates), late arrival in ps"
+puts $report [format "%-20s %6s %6s %7s %6s %6s %6s %6s %6s %6s" branch flops SRAM untimed min mean max skew \
   "flops" slew]
-puts $report [format "%-20s %6s %6s %6s %6s %6s %6s %6s %6s" "" "" "" "" "" "" "" skew ""]
+puts $report [format "%-20s %6s %6s %7s %6s %6s %6s %6s %6s %6s" "" "" pins "" "" "" "" "" skew ""]
 set core {}
 foreach gate [lsort -index 0 $gates] {
   lassign $gate unit inst
   set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
   lappend core {*}$sinks
-  puts $report [summarize $unit $sinks]
+  puts $report [row $unit [measure $sinks]]
 }
 set ungated {}
 foreach iterm [tree_sinks $root_net] {
@@ -133,13 +156,49 @@ foreach iterm [tree_sinks $root_net] {
   lappend ungated $iterm
 }
 lappend core {*}$ungated
-puts $report [summarize "(ungated)" $ungated]
-puts $report [summarize "clk core domain" $core]
+puts $report [row "(ungated)" [measure $ungated]]
+set core_figures [measure $core]
+puts $report [row "clk core domain" $core_figures]
+set axi_sinks {}
+set axi_figures [dict create]
 if {$axi_net ne "NULL"} {
-  puts $report [summarize "clk_axi" [tree_sinks $axi_net]]
+  set axi_sinks [tree_sinks $axi_net]
+  set axi_figures [measure $axi_sinks]
+  puts $report [row "clk_axi" $axi_figures]
 }
 if {$divider_pin ne "NULL"} {
-  puts $report [summarize "divider" [list $divider_pin]]
+  puts $report [row "divider" [measure [list $divider_pin]]]
+}
+
+# Count the flops and SRAM clock pins that the walks above did not reach
+set reached [dict create]
+foreach iterm [concat $core $axi_sinks [list $divider_pin]] {
+  if {$iterm ne "NULL"} {
+    dict set reached [$iterm getInst] 1
+    dict set reached $iterm 1
+  }
+}
+set missed_flops 0
+set missed_pins 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    foreach pin {clk wclk rclk} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && ![dict exists $reached $iterm]} {
+        incr missed_pins
+      }
+    }
+  } elseif {[$master isSequential] && ![string match "ICG*" [$master getName]] && ![dict exists $reached $inst]} {
+    incr missed_flops
+  }
+}
+puts $report "sinks outside the clock trees: $missed_flops flops, $missed_pins SRAM clock pins"
+
+# Give the insertion at the clk pin that the top's tree balances to
+if {[dict exists $core_figures mean]} {
+  puts $report [format "clk pin insertion for the top's tree: mean %.1f ps over the core domain (%.1f to %.1f)" \
+    [dict get $core_figures mean] [dict get $core_figures min] [dict get $core_figures max]]
 }
 
 # Flop behind a net, through at most three buffers or inverters, or NULL
@@ -191,5 +250,61 @@ if {[llength $leads]} {
     [tcl::mathfunc::min {*}$leads] [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}] \
     [tcl::mathfunc::max {*}$leads] [llength $leads]]
 }
+
+# Judge the targets only where asked, so that a stage build reports its tree without stopping on a miss
+if {![info exists ::env(CLOCK_CHECK)] || $::env(CLOCK_CHECK) ne "1"} {
+  puts $report "targets not judged in this run"
+  close $report
+  puts "clock_report: written to $report_file"
+  exit 0
+}
+
+# Compare one figure with its bound, failing where either is missing
+proc judge {name figures key bound_name text} {
+  set bound [expr {[info exists ::env($bound_name)] ? $::env($bound_name) : ""}]
+  if {![string is double -strict $bound]} {
+    return [list 0 [format "  %-18s FAIL  no bound in %s" $name $bound_name]]
+  }
+  if {![dict exists $figures $key] || [dict get $figures untimed]} {
+    set why [expr {[dict exists $figures untimed] ? "[dict get $figures untimed] sinks untimed" : "no sinks found"}]
+    return [list 0 [format "  %-18s FAIL  not measured (%s), at most %.1f ps" $name $why $bound]]
+  }
+  set value [dict get $figures $key]
+  set passed [expr {$value <= $bound}]
+  list $passed [format "  %-18s %s  %.1f ps %s, at most %.1f ps" $name [expr {$passed ? "pass" : "FAIL"}] \
+    $value $text $bound]
+}
+
+set results {}
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : ""}]
+if {$parasitics ne "extraction"} {
+  lappend results [list 0 [format "  %-18s FAIL  %s estimates, the targets hold on extracted wires" \
+    parasitics $parasitics]]
+}
+if {[lsearch -exact $corners slow] < 0} {
+  lappend results [list 0 [format "  %-18s FAIL  no slow corner among '%s'" corners $corners]]
+}
+if {$missed_flops || $missed_pins} {
+  lappend results [list 0 [format "  %-18s FAIL  %d flops and %d SRAM clock pins outside the clock trees" \
+    "clock sinks" $missed_flops $missed_pins]]
+}
+lappend results [judge "clk skew" $core_figures skew CLOCK_MAX_SKEW \
+  "over [dict get $core_figures flops] core-domain flops and [dict get $core_figures macros] SRAM clock pins"]
+lappend results [judge "clk insertion" $core_figures max CLOCK_MAX_INSERTION "at the latest core-domain sink"]
+lappend results [judge "clk_axi insertion" $axi_figures max CLOCK_MAX_INSERTION_AXI "at the latest clk_axi flop"]
+
+# Write the verdict to the report and the log
+set failed 0
+puts $report "Targets at the slow corner"
+foreach result $results {
+  lassign $result passed line
+  incr failed [expr {!$passed}]
+  puts $report $line
+  puts "clock_report: [string trim $line]"
+}
+set verdict [expr {$failed ? "CLOCK CHECKS FAIL $failed of [llength $results]" : "CLOCK CHECKS PASS"}]
+puts $report $verdict
 close $report
-puts "clock_report: written to $out/clock.rpt"
+puts "clock_report: written to $report_file"
+puts $verdict
+exit [expr {$failed ? 1 : 0}]

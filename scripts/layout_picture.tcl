@@ -1,6 +1,6 @@
 # Layout picture from a DEF
 
-set platform $::env(FLOW_HOME)/platforms/asap7
+set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 set def_file $::env(PICTURE_DEF)
 set png_file $::env(PICTURE_PNG)
 
