@@ -264,7 +264,7 @@ AXI4-Lite registers and tables
 ------------------------------
 
 Addresses are byte addresses.
-Every access is 32 bits wide and aligned.
+Every access is 32 bits wide and aligned, and address bits 1 and 0 are ignored.
 A register write honours ``wstrb`` byte by byte.
 
 .. list-table::

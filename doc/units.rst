@@ -2,8 +2,35 @@ Unit interfaces
 ===============
 
 The units of the block talk over valid/ready streams and one table port each.
-The TU information that a unit needs travels with the data (``iqit_pkg::tu_info_t``), so that no unit looks up a central table.
+The TU information that a unit needs travels with the data, so that no unit looks up a central table.
+Each stream carries only the fields that a unit further on reads.
 Definitions shared by the units are in ``rtl/iqit_pkg.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Fields
+     - Stream
+     - Read by
+   * - ``tu_info_t``
+     - ``log2w``, ``log2h``, ``cidx``, ``bd_minus8``, ``trh``, ``trv``, ``lfnst_idx``, ``lfnst_set``, ``lfnst_tr``, ``intra``
+     - dequantizer to tile
+     - ``iqit_coef_tile``
+   * - ``lfnst_info_t``
+     - ``log2w``, ``log2h``, ``lfnst_idx``, ``lfnst_set``, ``lfnst_tr``
+     - tile to LFNST
+     - ``iqit_lfnst``
+   * - ``pass1_tag_t``
+     - ``log2w``, ``log2h``, ``cidx``, ``bd_minus8``, ``trh``, ``intra``
+     - tile through pass 1 to the transpose
+     - ``iqit_transpose``, which passes on the fields of ``pass2_tag_t``
+   * - ``pass2_tag_t``
+     - ``log2w``, ``log2h``, ``cidx``, ``intra``
+     - transpose through pass 2 to the reorder
+     - ``iqit_reorder``
+
+The tile reads ``trv`` only on the first beat of a TU, where it sets pass 1's settings and decides on the LFNST, so its banks do not hold it.
 
 Common rules
 ------------
@@ -45,7 +72,7 @@ Table port
      - one-cycle pulse when the access is done
    * - ``tbl_rdata[255:0]``
      - out
-     - read word, valid with ``tbl_ack``
+     - read word, valid with ``tbl_ack`` (``tbl_rdata[127:0]`` at the LFNST, whose words are 128 bits)
 
 The unit serves a request within a few cycles.
 It takes the RAM's port for one cycle and stalls its own pipeline in step with that cycle, so that no data read for a TU is lost.
@@ -53,26 +80,29 @@ It takes the RAM's port for one cycle and stalls its own pipeline in step with t
 Pass stream
 -----------
 
-``iqit_pass`` (parameter ``LANES``) transforms vectors.
+``iqit_pass`` (parameters ``LANES`` and ``TAG_W``) transforms vectors.
 A vector is the inputs ``k = 0, 1, ...`` of one column (pass 1) or row (pass 2).
 
-Input: ``in_valid``, ``in_ready``, ``in_coef[15:0]`` (signed), ``in_first`` (first input of a vector), ``in_last`` (last input of a vector), ``in_cfg`` (``pass_cfg_t``) and ``in_tag`` (``pass_tag_t``), both read with ``in_first``.
+Input: ``in_valid``, ``in_ready``, ``in_coef[15:0]`` (signed), ``in_first`` (first input of a vector), ``in_last`` (last input of a vector), ``in_cfg`` (``pass_cfg_t``) and ``in_tag[TAG_W-1:0]``, both read with ``in_first``.
+The pass does not read the tag, and carries it to the outputs of the vector.
+``u_pass1`` carries a ``pass1_tag_t`` and ``u_pass2`` a ``pass2_tag_t``.
 The inputs of a vector are ``k = 0`` up to ``in_last``, fewer than or equal to ``N``, and the rest are zero.
 
 ``pass_cfg_t``: ``log2n`` (0 passes the single input through unchanged; 1 to 6 is an ``N``-point transform), ``kind`` (``TR_DCT2``, ``TR_DST7``, ``TR_DCT8``), ``final_shift`` (0: ``clip16((e + 64) >> 7)``; 1: ``clip16((r + 2^(shift - 1)) >> shift)``) and ``shift``.
 
-Output: ``out_valid``, ``out_ready``, ``out_sample[15:0]``, ``out_n[5:0]`` (output index), ``out_first``, ``out_last`` (first and last output of a vector) and ``out_tag``.
+Output: ``out_valid``, ``out_ready``, ``out_sample[15:0]`` and ``out_tag[TAG_W-1:0]``.
 A vector gives ``N`` outputs in the order ``n = 0`` to ``N - 1``, one a cycle, while the next vector accumulates.
+The outputs carry no index or vector flags, because the transpose and the reorder count the samples of each TU themselves.
 
 LFNST stream
 ------------
 
 ``iqit_lfnst`` (parameter ``LANES``) maps ``nIn`` inputs to ``nOut`` outputs.
 
-Input: ``in_valid``, ``in_ready``, ``in_coef[15:0]``, ``in_first``, ``in_last`` and ``in_info`` (``tu_info_t``, read with ``in_first``).
+Input: ``in_valid``, ``in_ready``, ``in_coef[15:0]``, ``in_first``, ``in_last`` and ``in_info`` (``lfnst_info_t``, read with ``in_first``).
 The inputs are ``u[0]`` to ``u[nIn - 1]`` in scan order.
 
-Output: ``out_valid``, ``out_ready``, ``out_coef[15:0]``, ``out_x[2:0]``, ``out_y[2:0]`` (placed position), ``out_first`` and ``out_last``.
+Output: ``out_valid``, ``out_ready``, ``out_coef[15:0]``, ``out_x[2:0]``, ``out_y[2:0]`` (placed position) and ``out_last``.
 Outputs leave column by column (``x`` outer, ``y`` inner), so that the tile can hand each finished column to pass 1 while the LFNST still works on the next.
 
 Dequantizer stream
@@ -88,7 +118,7 @@ Buffers
 - ``iqit_coef_tile`` holds two banks of four 64x64 macros, each bank one TU's coded region (up to 32x32).
   It takes the dequantizer's beats, runs the LFNST on the bank where the TU asks for it, and then feeds pass 1 one column at a time (``N = H``, or the single input where ``H = 1``).
 - ``iqit_transpose`` holds four quarters of 1,024 samples, allocated by TU size (``Wc * H`` samples).
-  It takes pass 1's outputs by column (``out_tag.vec``) and feeds pass 2 one row at a time, each row as soon as its last sample is written.
+  It takes pass 1's outputs in column order, counting the samples of each TU, and feeds pass 2 one row at a time, each row as soon as its last sample is written.
 - ``iqit_reorder`` holds eight macros and turns pass 2's rows into beats in the order of the interface.
 - ``iqit_resid_out`` holds the output registers of the ``resid_`` port.
 

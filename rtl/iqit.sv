@@ -91,7 +91,7 @@ module iqit
   // AXI slave to table load
   logic                  core_req;
   logic                  core_write;
-  logic [15:0]           core_addr;
+  logic [15:2]           core_addr;
   logic [31:0]           core_wdata;
   logic [3:0]            core_wstrb;
   logic [255:0]          core_word;
@@ -111,7 +111,7 @@ module iqit
   logic [TBL_DATA_W-1:0] dequant_tbl_rdata;
   logic                  lfnst_tbl_req;
   logic                  lfnst_tbl_ack;
-  logic [TBL_DATA_W-1:0] lfnst_tbl_rdata;
+  logic [127:0]          lfnst_tbl_rdata;
   logic                  pass1_tbl_req;
   logic                  pass1_tbl_ack;
   logic [TBL_DATA_W-1:0] pass1_tbl_rdata;
@@ -148,13 +148,12 @@ module iqit
   logic [15:0]           lfnst_in_coef;
   logic                  lfnst_in_first;
   logic                  lfnst_in_last;
-  tu_info_t              lfnst_in_info;
+  lfnst_info_t           lfnst_in_info;
   logic                  lfnst_out_valid;
   logic                  lfnst_out_ready;
   logic [15:0]           lfnst_out_coef;
   logic [2:0]            lfnst_out_x;
   logic [2:0]            lfnst_out_y;
-  logic                  lfnst_out_first;
   logic                  lfnst_out_last;
 
   // tile to pass 1
@@ -164,16 +163,13 @@ module iqit
   logic                  column_first;
   logic                  column_last;
   pass_cfg_t             column_cfg;
-  pass_tag_t             column_tag;
+  pass1_tag_t            column_tag;
 
   // pass 1 to transpose
   logic                  pass1_valid;
   logic                  pass1_ready;
   logic [15:0]           pass1_sample;
-  logic [5:0]            pass1_n;
-  logic                  pass1_first;
-  logic                  pass1_last;
-  pass_tag_t             pass1_tag;
+  pass1_tag_t            pass1_tag;
 
   // transpose to pass 2
   logic                  row_valid;
@@ -182,16 +178,13 @@ module iqit
   logic                  row_first;
   logic                  row_last;
   pass_cfg_t             row_cfg;
-  pass_tag_t             row_tag;
+  pass2_tag_t            row_tag;
 
   // pass 2 to reorder
   logic                  pass2_valid;
   logic                  pass2_ready;
   logic [15:0]           pass2_sample;
-  logic [5:0]            pass2_n;
-  logic                  pass2_first;
-  logic                  pass2_last;
-  pass_tag_t             pass2_tag;
+  pass2_tag_t            pass2_tag;
 
   // reorder to output
   logic                  beat_valid;
@@ -454,7 +447,6 @@ module iqit
     .lfnst_out_coef (lfnst_out_coef),
     .lfnst_out_x    (lfnst_out_x),
     .lfnst_out_y    (lfnst_out_y),
-    .lfnst_out_first(lfnst_out_first),
     .lfnst_out_last (lfnst_out_last),
     .out_valid      (column_valid),
     .out_ready      (column_ready),
@@ -482,7 +474,6 @@ module iqit
     .out_coef (lfnst_out_coef),
     .out_x    (lfnst_out_x),
     .out_y    (lfnst_out_y),
-    .out_first(lfnst_out_first),
     .out_last (lfnst_out_last),
     .tbl_req  (lfnst_tbl_req),
     .tbl_write(tbl_write),
@@ -494,7 +485,8 @@ module iqit
   );
 
   iqit_pass #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .TAG_W(PASS1_TAG_W)
   ) u_pass1 (
     .clk       (pass1_clk),
     .reset     (core_reset[1]),
@@ -509,9 +501,6 @@ module iqit
     .out_valid (pass1_valid),
     .out_ready (pass1_ready),
     .out_sample(pass1_sample),
-    .out_n     (pass1_n),
-    .out_first (pass1_first),
-    .out_last  (pass1_last),
     .out_tag   (pass1_tag),
     .tbl_req   (pass1_tbl_req),
     .tbl_write (tbl_write),
@@ -529,9 +518,6 @@ module iqit
     .in_valid (pass1_valid),
     .in_ready (pass1_ready),
     .in_sample(pass1_sample),
-    .in_n     (pass1_n),
-    .in_first (pass1_first),
-    .in_last  (pass1_last),
     .in_tag   (pass1_tag),
     .out_valid(row_valid),
     .out_ready(row_ready),
@@ -543,7 +529,8 @@ module iqit
   );
 
   iqit_pass #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .TAG_W(PASS2_TAG_W)
   ) u_pass2 (
     .clk       (pass2_clk),
     .reset     (core_reset[2]),
@@ -558,9 +545,6 @@ module iqit
     .out_valid (pass2_valid),
     .out_ready (pass2_ready),
     .out_sample(pass2_sample),
-    .out_n     (pass2_n),
-    .out_first (pass2_first),
-    .out_last  (pass2_last),
     .out_tag   (pass2_tag),
     .tbl_req   (pass2_tbl_req),
     .tbl_write (tbl_write),
@@ -578,9 +562,6 @@ module iqit
     .in_valid (pass2_valid),
     .in_ready (pass2_ready),
     .in_sample(pass2_sample),
-    .in_n     (pass2_n),
-    .in_first (pass2_first),
-    .in_last  (pass2_last),
     .in_tag   (pass2_tag),
     .out_valid(beat_valid),
     .out_ready(beat_ready),

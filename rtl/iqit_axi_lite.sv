@@ -25,7 +25,7 @@ module iqit_axi_lite (
   input  logic         core_in_reset,
   output logic         core_req,
   output logic         core_write,
-  output logic [15:0]  core_addr,
+  output logic [15:2]  core_addr,
   output logic [31:0]  core_wdata,
   output logic [3:0]   core_wstrb,
   output logic [255:0] core_word,
@@ -55,10 +55,10 @@ module iqit_axi_lite (
   logic         aw_held;
   logic         w_held;
   logic         ar_held;
-  logic [15:0]  aw_addr;
+  logic [15:2]  aw_addr;
   logic [31:0]  w_data;
   logic [3:0]   w_strb;
-  logic [15:0]  ar_addr;
+  logic [15:2]  ar_addr;
   logic         aw_take;
   logic         w_take;
   logic         ar_take;
@@ -66,7 +66,7 @@ module iqit_axi_lite (
   logic         r_done;
   logic         start_read;
   logic         start_write;
-  logic [15:0]  access_addr;
+  logic [15:2]  access_addr;
   logic         axi_register;
   logic         core_register;
   logic         table_dequant;
@@ -96,7 +96,7 @@ module iqit_axi_lite (
   logic [31:0]  rdata_q;
   logic         core_req_q;
   logic         core_write_q;
-  logic [15:0]  core_addr_q;
+  logic [15:2]  core_addr_q;
 
   // detect channel handshakes
   assign aw_take = s_axi_awvalid & awready_q;
@@ -132,14 +132,14 @@ module iqit_axi_lite (
 
   always_ff @(posedge clk) begin
     if (aw_take) begin
-      aw_addr <= s_axi_awaddr;
+      aw_addr <= s_axi_awaddr[15:2];
     end
     if (w_take) begin
       w_data <= s_axi_wdata;
       w_strb <= s_axi_wstrb;
     end
     if (ar_take) begin
-      ar_addr <= s_axi_araddr;
+      ar_addr <= s_axi_araddr[15:2];
     end
   end
 

@@ -20,14 +20,13 @@ module iqit_coef_tile
   output logic [15:0] lfnst_in_coef,
   output logic        lfnst_in_first,
   output logic        lfnst_in_last,
-  output tu_info_t    lfnst_in_info,
+  output lfnst_info_t lfnst_in_info,
 
   input  logic        lfnst_out_valid,
   output logic        lfnst_out_ready,
   input  logic [15:0] lfnst_out_coef,
   input  logic [2:0]  lfnst_out_x,
   input  logic [2:0]  lfnst_out_y,
-  input  logic        lfnst_out_first,
   input  logic        lfnst_out_last,
 
   output logic        out_valid,
@@ -36,7 +35,7 @@ module iqit_coef_tile
   output logic        out_first,
   output logic        out_last,
   output pass_cfg_t   out_cfg,
-  output pass_tag_t   out_tag
+  output pass1_tag_t  out_tag
 );
 
   localparam logic [1:0] BANK_FREE = 2'd0;
@@ -46,6 +45,14 @@ module iqit_coef_tile
   localparam int FEED_DEPTH = 4;
   localparam int LFNST_DEPTH = 8;
 
+  // TU fields that a bank keeps for the LFNST and pass 1
+  typedef struct packed {
+    pass1_tag_t tag;
+    logic [1:0] lfnst_idx;
+    logic [1:0] lfnst_set;
+    logic       lfnst_tr;
+  } bank_info_t;
+
   // read request travelling alongside a macro read
   typedef struct packed {
     logic       bank;
@@ -54,17 +61,33 @@ module iqit_coef_tile
     logic       first;
     logic       last;
     pass_cfg_t  cfg;
-    pass_tag_t  tag;
+    pass1_tag_t tag;
   } request_t;
 
-  // entry of a feed buffer
+  // entry of the pass 1 feed
   typedef struct packed {
     logic [15:0] coef;
     logic        first;
     logic        last;
     pass_cfg_t   cfg;
-    pass_tag_t   tag;
+    pass1_tag_t  tag;
   } entry_t;
+
+  // LFNST read request, always of lane 0
+  typedef struct packed {
+    logic        bank;
+    logic [1:0]  macro;
+    logic        last;
+    lfnst_info_t info;
+  } lfnst_request_t;
+
+  // entry of the LFNST feed
+  typedef struct packed {
+    logic [15:0] coef;
+    logic        first;
+    logic        last;
+    lfnst_info_t info;
+  } lfnst_entry_t;
 
   // Sample (x, y) sits in macro x + 2 (y0 ^ y1 ^ y2) + y1, modulo 4. Any
   // four consecutive scan positions of a coefficient group, of every group
@@ -130,6 +153,32 @@ module iqit_coef_tile
     return usable ? kind : TR_DCT2;
   endfunction
 
+  // bank fields of an arriving TU
+  function automatic bank_info_t bank_fields(input tu_info_t info);
+    bank_info_t fields;
+    fields.tag.log2w = info.log2w;
+    fields.tag.log2h = info.log2h;
+    fields.tag.cidx = info.cidx;
+    fields.tag.bd_minus8 = info.bd_minus8;
+    fields.tag.trh = info.trh;
+    fields.tag.intra = info.intra;
+    fields.lfnst_idx = info.lfnst_idx;
+    fields.lfnst_set = info.lfnst_set;
+    fields.lfnst_tr = info.lfnst_tr;
+    return fields;
+  endfunction
+
+  // LFNST fields of a bank
+  function automatic lfnst_info_t lfnst_fields(input bank_info_t info);
+    lfnst_info_t fields;
+    fields.log2w = info.tag.log2w;
+    fields.log2h = info.tag.log2h;
+    fields.lfnst_idx = info.lfnst_idx;
+    fields.lfnst_set = info.lfnst_set;
+    fields.lfnst_tr = info.lfnst_tr;
+    return fields;
+  endfunction
+
   // LFNST only on shapes where its outputs stay inside the coded region
   function automatic logic uses_lfnst(input tu_info_t info);
     return info.intra && info.lfnst_idx != 2'd0 && info.log2w >= 3'd2 && info.log2h >= 3'd2
@@ -137,10 +186,10 @@ module iqit_coef_tile
   endfunction
 
   // positions of the 8x8 corner that the LFNST writes
-  function automatic logic [63:0] lfnst_region(input tu_info_t info);
+  function automatic logic [63:0] lfnst_region(input bank_info_t info);
     logic [63:0] region;
     logic        wide;
-    wide = info.log2w >= 3'd3 && info.log2h >= 3'd3;
+    wide = info.tag.log2w >= 3'd3 && info.tag.log2h >= 3'd3;
     for (int y = 0; y < 8; y++) begin
       for (int x = 0; x < 8; x++) begin
         if (wide) begin
@@ -157,7 +206,7 @@ module iqit_coef_tile
   logic [1:0]  bank_state [0:1];
   logic [1:0]  bank_ready;
   logic [1:0]  bank_lfnst;
-  tu_info_t    bank_info [0:1];
+  bank_info_t  bank_info [0:1];
   pass_cfg_t   bank_cfg [0:1];
   logic [2:0]  bank_log2wc [0:1];
   logic [2:0]  bank_log2hc [0:1];
@@ -229,38 +278,38 @@ module iqit_coef_tile
   logic        read_end;
 
   // read pipelines
-  request_t    lfnst_stage [0:2];
-  logic [2:0]  lfnst_stage_valid;
-  request_t    read_stage [0:2];
-  logic [2:0]  read_stage_valid;
-  entry_t      lfnst_fifo [0:LFNST_DEPTH-1];
-  entry_t      read_fifo [0:FEED_DEPTH-1];
-  logic [2:0]  lfnst_wptr;
-  logic [2:0]  lfnst_rptr;
-  logic [3:0]  lfnst_count;
-  logic [3:0]  lfnst_outstanding;
-  logic [1:0]  read_wptr;
-  logic [1:0]  read_rptr;
-  logic [2:0]  read_count;
-  logic [2:0]  read_outstanding;
-  logic        lfnst_pop;
-  logic        read_pop;
-  logic        lfnst_write;
-  logic        read_write;
-  logic        lfnst_fifo_pop;
-  logic        read_fifo_pop;
-  logic        lfnst_store;
-  logic        read_store;
-  entry_t      lfnst_incoming;
-  entry_t      read_incoming;
-  entry_t      lfnst_head;
-  entry_t      read_head;
-  entry_t      lfnst_arrival;
-  entry_t      lfnst_first_entry;
-  entry_t      read_arrival;
-  entry_t      read_forward_entry;
-  logic [63:0] lfnst_word;
-  logic [63:0] read_word_data;
+  lfnst_request_t lfnst_stage [0:2];
+  logic [2:0]     lfnst_stage_valid;
+  request_t       read_stage [0:2];
+  logic [2:0]     read_stage_valid;
+  lfnst_entry_t   lfnst_fifo [0:LFNST_DEPTH-1];
+  entry_t         read_fifo [0:FEED_DEPTH-1];
+  logic [2:0]     lfnst_wptr;
+  logic [2:0]     lfnst_rptr;
+  logic [3:0]     lfnst_count;
+  logic [3:0]     lfnst_outstanding;
+  logic [1:0]     read_wptr;
+  logic [1:0]     read_rptr;
+  logic [2:0]     read_count;
+  logic [2:0]     read_outstanding;
+  logic           lfnst_pop;
+  logic           read_pop;
+  logic           lfnst_write;
+  logic           read_write;
+  logic           lfnst_fifo_pop;
+  logic           read_fifo_pop;
+  logic           lfnst_store;
+  logic           read_store;
+  lfnst_entry_t   lfnst_incoming;
+  entry_t         read_incoming;
+  lfnst_entry_t   lfnst_head;
+  entry_t         read_head;
+  lfnst_entry_t   lfnst_arrival;
+  lfnst_entry_t   lfnst_first_entry;
+  entry_t         read_arrival;
+  entry_t         read_forward_entry;
+  logic [63:0]    lfnst_word;
+  logic [63:0]    read_word_data;
 
   // TU settings of an arriving TU
   assign fill_info = clean_info(in_info);
@@ -322,7 +371,7 @@ module iqit_coef_tile
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       if (in_fire && in_first && fill_bank == 1'(b)) begin
-        bank_info[b] <= fill_info;
+        bank_info[b] <= bank_fields(fill_info);
         bank_cfg[b] <= fill_cfg;
         bank_log2wc[b] <= fill_log2wc;
         bank_log2hc[b] <= fill_log2hc;
@@ -405,8 +454,8 @@ module iqit_coef_tile
       if (lfnst_start) begin
         lfnst_active <= 1'b1;
         lfnst_bank <= lfnst_pick;
-        lfnst_final <= (bank_info[lfnst_pick].log2w == bank_info[lfnst_pick].log2h
-                        && bank_info[lfnst_pick].log2w <= 3'd3) ? 4'd7 : 4'd15;
+        lfnst_final <= (bank_info[lfnst_pick].tag.log2w == bank_info[lfnst_pick].tag.log2h
+                        && bank_info[lfnst_pick].tag.log2w <= 3'd3) ? 4'd7 : 4'd15;
         lfnst_direct <= 1'b1;
         lfnst_direct_index <= 2'd1;
       end else if (lfnst_direct) begin
@@ -610,26 +659,21 @@ module iqit_coef_tile
   end
 
   // read requests, three stages to the capture
-  request_t lfnst_request;
-  request_t read_request;
+  lfnst_request_t lfnst_request;
+  request_t       read_request;
 
   always_comb begin
     lfnst_request.bank = lfnst_bank;
     lfnst_request.macro = macro_of({2'b0, lfnst_issue_x}, {2'b0, lfnst_issue_y});
-    lfnst_request.lane = 2'd0;
-    lfnst_request.first = 1'b0;
     lfnst_request.last = lfnst_done;
-    lfnst_request.cfg = '0;
-    lfnst_request.tag.info = bank_info[lfnst_bank];
-    lfnst_request.tag.vec = 6'd0;
+    lfnst_request.info = lfnst_fields(bank_info[lfnst_bank]);
     read_request.bank = read_bank;
     read_request.macro = read_macro;
     read_request.lane = read_x[3:2];
     read_request.first = (read_k == 5'd0);
     read_request.last = (read_k == read_last_k);
     read_request.cfg = bank_cfg[read_bank];
-    read_request.tag.info = bank_info[read_bank];
-    read_request.tag.vec = {1'b0, read_x};
+    read_request.tag = bank_info[read_bank].tag;
   end
 
   always_ff @(posedge clk) begin
@@ -656,17 +700,14 @@ module iqit_coef_tile
   assign read_word_data = capture[read_stage[2].bank][read_stage[2].macro[1]];
 
   always_comb begin
-    lfnst_arrival.coef = lfnst_word[16 * lfnst_stage[2].lane +: 16];
-    lfnst_arrival.first = lfnst_stage[2].first;
+    lfnst_arrival.coef = lfnst_word[15:0];
+    lfnst_arrival.first = 1'b0;
     lfnst_arrival.last = lfnst_stage[2].last;
-    lfnst_arrival.cfg = lfnst_stage[2].cfg;
-    lfnst_arrival.tag = lfnst_stage[2].tag;
+    lfnst_arrival.info = lfnst_stage[2].info;
     lfnst_first_entry.coef = lfnst_early ? in_dc_level : first_levels[lfnst_push_bank][lfnst_push_index];
     lfnst_first_entry.first = (lfnst_push_index == 2'd0);
     lfnst_first_entry.last = 1'b0;
-    lfnst_first_entry.cfg = '0;
-    lfnst_first_entry.tag.info = bank_info[lfnst_push_bank];
-    lfnst_first_entry.tag.vec = 6'd0;
+    lfnst_first_entry.info = lfnst_fields(bank_info[lfnst_push_bank]);
     read_forward_entry.coef = lfnst_out_coef;
     read_forward_entry.first = read_request.first;
     read_forward_entry.last = read_request.last;
@@ -733,7 +774,7 @@ module iqit_coef_tile
   assign lfnst_in_coef = lfnst_head.coef;
   assign lfnst_in_first = lfnst_head.first;
   assign lfnst_in_last = lfnst_head.last;
-  assign lfnst_in_info = lfnst_head.tag.info;
+  assign lfnst_in_info = lfnst_head.info;
 
   assign out_coef = read_head.coef;
   assign out_first = read_head.first;

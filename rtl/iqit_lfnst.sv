@@ -13,14 +13,13 @@ module iqit_lfnst
   input  logic [15:0]           in_coef,
   input  logic                  in_first,
   input  logic                  in_last,
-  input  tu_info_t              in_info,
+  input  lfnst_info_t           in_info,
 
   output logic                  out_valid,
   input  logic                  out_ready,
   output logic [15:0]           out_coef,
   output logic [2:0]            out_x,
   output logic [2:0]            out_y,
-  output logic                  out_first,
   output logic                  out_last,
 
   input  logic                  tbl_req,
@@ -29,7 +28,7 @@ module iqit_lfnst
   input  logic [TBL_ADDR_W-1:0] tbl_addr,
   input  logic [TBL_DATA_W-1:0] tbl_wdata,
   output logic                  tbl_ack,
-  output logic [TBL_DATA_W-1:0] tbl_rdata
+  output logic [127:0]          tbl_rdata
 );
 
   // Below 16 lanes a 16-input row takes two cycles, eight products each.
@@ -77,7 +76,6 @@ module iqit_lfnst
     logic       ram;
     logic [2:0] x;
     logic [2:0] y;
-    logic       first;
     logic       last;
   } row_tag_t;
 
@@ -110,7 +108,6 @@ module iqit_lfnst
   logic p_valid;
   logic p_final;
   logic p_accumulate;
-  logic p_first;
   logic p_last;
   logic [2:0] p_x;
   logic [2:0] p_y;
@@ -123,7 +120,6 @@ module iqit_lfnst
   logic q_valid;
   logic q_final;
   logic q_accumulate;
-  logic q_first;
   logic q_last;
   logic [2:0] q_x;
   logic [2:0] q_y;
@@ -134,7 +130,6 @@ module iqit_lfnst
   // sum
   logic s_valid;
   logic s_final;
-  logic s_first;
   logic s_last;
   logic [2:0] s_x;
   logic [2:0] s_y;
@@ -223,7 +218,6 @@ module iqit_lfnst
     fetch_tag.ram = fetch_j[0];
     fetch_tag.x = fetch_x;
     fetch_tag.y = fetch_y;
-    fetch_tag.first = (fetch_x == 3'd0) && (fetch_y == 3'd0);
     fetch_tag.last = fetch_end;
   end
 
@@ -372,7 +366,7 @@ module iqit_lfnst
   end
 
   assign tbl_ack = ack;
-  assign tbl_rdata = {128'd0, table_word};
+  assign tbl_rdata = table_word;
 
   // row stage, which runs ahead of the inputs
   assign out_open = !out_valid || out_ready;
@@ -435,7 +429,6 @@ module iqit_lfnst
     if (go) begin
       p_final <= final_part;
       p_accumulate <= SPLIT && half;
-      p_first <= a_tag.first;
       p_last <= a_tag.last;
       p_x <= a_tag.x;
       p_y <= a_tag.y;
@@ -469,7 +462,6 @@ module iqit_lfnst
     if (p_move) begin
       q_final <= p_final;
       q_accumulate <= p_accumulate;
-      q_first <= p_first;
       q_last <= p_last;
       q_x <= p_x;
       q_y <= p_y;
@@ -505,7 +497,6 @@ module iqit_lfnst
     if (q_move) begin
       s_total <= total;
       s_final <= q_final;
-      s_first <= q_first;
       s_last <= q_last;
       s_x <= q_x;
       s_y <= q_y;
@@ -538,7 +529,6 @@ module iqit_lfnst
       end
       out_x <= s_x;
       out_y <= s_y;
-      out_first <= s_first;
       out_last <= s_last;
     end
   end

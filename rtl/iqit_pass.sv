@@ -2,36 +2,34 @@
 module iqit_pass
   import iqit_pkg::*;
 #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+  parameter int TAG_W = 1
 ) (
-  input  logic         clk,
-  input  logic         reset,
+  input  logic             clk,
+  input  logic             reset,
 
-  input  logic         in_valid,
-  output logic         in_ready,
-  input  logic [15:0]  in_coef,
-  input  logic         in_first,
-  input  logic         in_last,
-  input  pass_cfg_t    in_cfg,
-  input  pass_tag_t    in_tag,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [15:0]      in_coef,
+  input  logic             in_first,
+  input  logic             in_last,
+  input  pass_cfg_t        in_cfg,
+  input  logic [TAG_W-1:0] in_tag,
 
-  output logic         out_valid,
-  input  logic         out_ready,
-  output logic [15:0]  out_sample,
-  output logic [5:0]   out_n,
-  output logic         out_first,
-  output logic         out_last,
-  output pass_tag_t    out_tag,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [15:0]      out_sample,
+  output logic [TAG_W-1:0] out_tag,
 
-  input  logic         tbl_req,
-  input  logic         tbl_write,
-  input  logic [1:0]   tbl_sel,
-  input  logic [7:0]   tbl_addr,
-  input  logic [255:0] tbl_wdata,
-  output logic         tbl_ack,
-  output logic [255:0] tbl_rdata,
+  input  logic             tbl_req,
+  input  logic             tbl_write,
+  input  logic [1:0]       tbl_sel,
+  input  logic [7:0]       tbl_addr,
+  input  logic [255:0]     tbl_wdata,
+  output logic             tbl_ack,
+  output logic [255:0]     tbl_rdata,
 
-  output logic         busy
+  output logic             busy
 );
 
   localparam int ENTRIES = 32;
@@ -222,7 +220,7 @@ module iqit_pass
   logic              issue_end;
   logic              issue_fetch;
   pass_cfg_t         vector_cfg;
-  pass_tag_t         vector_tag;
+  logic [TAG_W-1:0]  vector_tag;
   logic              vector_dct2;
   logic              vector_fetch;
   logic              vector_small;
@@ -247,7 +245,7 @@ module iqit_pass
   logic              accept_bank;
   logic              accept_clear;
   pass_cfg_t         accept_cfg;
-  pass_tag_t         accept_tag;
+  logic [TAG_W-1:0]  accept_tag;
   logic              fetch_valid;
   logic              word_valid;
   logic              shortcut;
@@ -425,7 +423,7 @@ module iqit_pass
   logic              fetch_head;
   logic              fetch_tail;
   pass_cfg_t         fetch_cfg;
-  pass_tag_t         fetch_tag;
+  logic [TAG_W-1:0]  fetch_tag;
   logic              issue_read;
 
   assign issue_read = issue_fetch && !issue_write && (issue_step == '0) && (issue_valid || issue_table);
@@ -469,7 +467,7 @@ module iqit_pass
   logic              word_head;
   logic              word_tail;
   pass_cfg_t         word_cfg;
-  pass_tag_t         word_tag;
+  logic [TAG_W-1:0]  word_tag;
 
   // table accesses in stall cycles
 
@@ -668,7 +666,7 @@ module iqit_pass
   logic                 operand_head;
   logic                 operand_tail;
   pass_cfg_t            operand_cfg;
-  pass_tag_t            operand_tag;
+  logic [TAG_W-1:0]     operand_tag;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -765,7 +763,7 @@ module iqit_pass
   logic                        product_head;
   logic                        product_tail;
   pass_cfg_t                   product_cfg;
-  pass_tag_t                   product_tag;
+  logic [TAG_W-1:0]            product_tag;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -824,7 +822,7 @@ module iqit_pass
   logic                      accum_odd;
   logic                      accum_mirrored;
   pass_cfg_t                 accum_cfg;
-  pass_tag_t                 accum_tag;
+  logic [TAG_W-1:0]          accum_tag;
   logic                      accum_step;
   logic                      transfer;
 
@@ -893,12 +891,11 @@ module iqit_pass
   logic [5:0]                drain_index;
   logic                      drain_mirror;
   logic                      drain_odd;
-  pass_tag_t                 drain_tag;
+  logic [TAG_W-1:0]          drain_tag;
   logic [5:0]                drain_last_index;
   logic [ENTRIES-1:0]        drain_turn;
   logic                      drain_mirrored;
   logic [3:0]                drain_shift;
-  logic                      drain_first;
   logic                      drain_final;
   logic                      drain_penultimate;
   logic [ENTRIES-1:0]        drain_follow [2];
@@ -979,18 +976,15 @@ module iqit_pass
     if (transfer) begin
       if (lead_issue) begin
         drain_index <= 6'd1;
-        drain_first <= 1'b0;
         drain_final <= accum_pair;
         drain_penultimate <= 1'b0;
       end else begin
         drain_index <= '0;
-        drain_first <= 1'b1;
         drain_final <= accum_single;
         drain_penultimate <= accum_pair;
       end
     end else if (drain_issue) begin
       drain_index <= drain_index + 6'd1;
-      drain_first <= 1'b0;
       drain_final <= drain_penultimate;
       drain_penultimate <= drain_index + 6'd2 == drain_last_index;
     end
@@ -1076,10 +1070,8 @@ module iqit_pass
 
   logic                      total_valid;
   logic signed [TOTAL_W-1:0] total_value;
-  logic                      total_first;
-  logic                      total_last;
   logic [3:0]                total_shift;
-  pass_tag_t                 total_tag;
+  logic [TAG_W-1:0]          total_tag;
   logic signed [ACCUM_W-1:0] pick_even;
   logic signed [ACCUM_W-1:0] pick_odd;
   logic                      pick_mirror;
@@ -1106,8 +1098,6 @@ module iqit_pass
 
   always_ff @(posedge clk) begin
     total_value <= TOTAL_W'(pick_even) + (TOTAL_W'(pick_odd) ^ {TOTAL_W{pick_mirror}}) + TOTAL_W'(pick_mirror);
-    total_first <= lead_issue || drain_first;
-    total_last <= lead_issue ? accum_single : drain_final;
     total_shift <= lead_issue ? output_shift(accum_cfg) : drain_shift;
     total_tag <= lead_issue ? accum_tag : drain_tag;
   end
@@ -1129,14 +1119,11 @@ module iqit_pass
   end
 
   logic [15:0]          queue_sample [QUEUE_DEPTH];
-  logic                 queue_first [QUEUE_DEPTH];
-  logic                 queue_last [QUEUE_DEPTH];
-  pass_tag_t            queue_tag [QUEUE_DEPTH];
+  logic [TAG_W-1:0]     queue_tag [QUEUE_DEPTH];
   logic [POINTER_W-1:0] queue_write;
   logic [POINTER_W-1:0] queue_read;
   logic [COUNT_W-1:0]   queue_count;
   logic                 pop;
-  logic [5:0]           out_index;
 
   // Leave the reset term of out_valid out of the pop, because the counters clear in reset anyway.
   assign pop = (queue_count != '0) && out_ready;
@@ -1144,8 +1131,6 @@ module iqit_pass
   always_ff @(posedge clk) begin
     if (total_valid) begin
       queue_sample[queue_write] <= total_sample;
-      queue_first[queue_write] <= total_first;
-      queue_last[queue_write] <= total_last;
       queue_tag[queue_write] <= total_tag;
     end
   end
@@ -1157,14 +1142,12 @@ module iqit_pass
       queue_read <= '0;
       queue_count <= '0;
       credit <= COUNT_W'(QUEUE_DEPTH);
-      out_index <= '0;
     end else begin
       if (total_valid) begin
         queue_write <= queue_write + POINTER_W'(1);
       end
       if (pop) begin
         queue_read <= queue_read + POINTER_W'(1);
-        out_index <= queue_last[queue_read] ? '0 : out_index + 6'd1;
       end
       queue_count <= queue_count + COUNT_W'(total_valid) - COUNT_W'(pop);
       credit <= credit - COUNT_W'(drain_issue || lead_issue) + COUNT_W'(pop);
@@ -1173,10 +1156,7 @@ module iqit_pass
 
   assign out_valid = !reset && (queue_count != '0);
   assign out_sample = queue_sample[queue_read];
-  assign out_first = queue_first[queue_read];
-  assign out_last = queue_last[queue_read];
   assign out_tag = queue_tag[queue_read];
-  assign out_n = out_index;
 
   // activity for the clock gate, table accesses included
   assign busy = table_pending || side_access || side_capture || side_ack

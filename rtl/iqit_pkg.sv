@@ -48,13 +48,35 @@ package iqit_pkg;
 
   localparam int PASS_CFG_W = $bits(pass_cfg_t);
 
-  // tag carried from a vector's inputs to its outputs
+  // TU fields that the LFNST reads
   typedef struct packed {
-    tu_info_t   info;
-    logic [5:0] vec;
-  } pass_tag_t;
+    logic [2:0] log2w;
+    logic [2:0] log2h;
+    logic [1:0] lfnst_idx;
+    logic [1:0] lfnst_set;
+    logic       lfnst_tr;
+  } lfnst_info_t;
 
-  localparam int PASS_TAG_W = $bits(pass_tag_t);
+  // TU fields carried through pass 1, which the transpose and the reorder read
+  typedef struct packed {
+    logic [2:0] log2w;
+    logic [2:0] log2h;
+    logic [1:0] cidx;
+    logic [2:0] bd_minus8;
+    logic [1:0] trh;
+    logic       intra;
+  } pass1_tag_t;
+
+  // TU fields carried through pass 2, which the reorder reads
+  typedef struct packed {
+    logic [2:0] log2w;
+    logic [2:0] log2h;
+    logic [1:0] cidx;
+    logic       intra;
+  } pass2_tag_t;
+
+  localparam int PASS1_TAG_W = $bits(pass1_tag_t);
+  localparam int PASS2_TAG_W = $bits(pass2_tag_t);
 
   // table port
   localparam int TBL_DATA_W = 256;

@@ -9,10 +9,7 @@ module iqit_reorder
   input  logic        in_valid,
   output logic        in_ready,
   input  logic [15:0] in_sample,
-  input  logic [5:0]  in_n,
-  input  logic        in_first,
-  input  logic        in_last,
-  input  pass_tag_t   in_tag,
+  input  pass2_tag_t  in_tag,
 
   output logic        out_valid,
   input  logic        out_ready,
@@ -116,11 +113,11 @@ module iqit_reorder
 
   always_comb begin
     new_slot.base = write_word;
-    new_slot.log2w = in_tag.info.log2w;
-    new_slot.log2h = in_tag.info.log2h;
-    new_slot.blocks = in_tag.info.log2w >= 3'd2 && in_tag.info.log2h >= 3'd2;
-    new_slot.cidx = in_tag.info.cidx;
-    new_slot.intra = in_tag.info.intra;
+    new_slot.log2w = in_tag.log2w;
+    new_slot.log2h = in_tag.log2h;
+    new_slot.blocks = in_tag.log2w >= 3'd2 && in_tag.log2h >= 3'd2;
+    new_slot.cidx = in_tag.cidx;
+    new_slot.intra = in_tag.intra;
   end
 
   // take a sample while its word is free in the ring
@@ -139,7 +136,7 @@ module iqit_reorder
     end else if (in_fire) begin
       if (tu_open) begin
         write_slot <= slot_tail;
-        write_last <= 12'((13'd1 << ({1'b0, in_tag.info.log2w} + {1'b0, in_tag.info.log2h})) - 13'd1);
+        write_last <= 12'((13'd1 << ({1'b0, in_tag.log2w} + {1'b0, in_tag.log2h})) - 13'd1);
         write_active <= 1'b1;
         write_count <= 12'd1;
       end else if (write_count == write_last) begin

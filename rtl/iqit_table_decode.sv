@@ -1,6 +1,6 @@
 // Register and table address decode
 module iqit_table_decode (
-  input  logic [15:0] addr,
+  input  logic [15:2] addr,
   output logic        axi_register,
   output logic        core_register,
   output logic        table_dequant,

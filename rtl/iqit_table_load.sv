@@ -5,7 +5,7 @@ module iqit_table_load (
 
   input  logic         core_req,
   input  logic         core_write,
-  input  logic [15:0]  core_addr,
+  input  logic [15:2]  core_addr,
   input  logic [31:0]  core_wdata,
   input  logic [3:0]   core_wstrb,
   input  logic [255:0] core_word,
@@ -30,7 +30,7 @@ module iqit_table_load (
   input  logic [255:0] dequant_tbl_rdata,
   output logic         lfnst_tbl_req,
   input  logic         lfnst_tbl_ack,
-  input  logic [255:0] lfnst_tbl_rdata,
+  input  logic [127:0] lfnst_tbl_rdata,
   output logic         pass1_tbl_req,
   input  logic         pass1_tbl_ack,
   input  logic [255:0] pass1_tbl_rdata,
@@ -141,7 +141,7 @@ module iqit_table_load (
       read_word = read_word | dequant_tbl_rdata;
     end
     if (pending_q[1]) begin
-      read_word = read_word | {lfnst_tbl_rdata[127:0], lfnst_tbl_rdata[127:0]};
+      read_word = read_word | {lfnst_tbl_rdata, lfnst_tbl_rdata};
     end
     if (pending_q[2]) begin
       read_word = read_word | pass1_tbl_rdata;

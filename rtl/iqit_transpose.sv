@@ -9,10 +9,7 @@ module iqit_transpose
   input  logic        in_valid,
   output logic        in_ready,
   input  logic [15:0] in_sample,
-  input  logic [5:0]  in_n,
-  input  logic        in_first,
-  input  logic        in_last,
-  input  pass_tag_t   in_tag,
+  input  pass1_tag_t  in_tag,
 
   output logic        out_valid,
   input  logic        out_ready,
@@ -20,14 +17,14 @@ module iqit_transpose
   output logic        out_first,
   output logic        out_last,
   output pass_cfg_t   out_cfg,
-  output pass_tag_t   out_tag
+  output pass2_tag_t  out_tag
 );
 
   localparam int FEED_DEPTH = 4;
 
   // TU held in one or two quarters
   typedef struct packed {
-    tu_info_t   info;
+    pass2_tag_t tag;
     pass_cfg_t  cfg;
     logic [1:0] base;
     logic       two_quarters;
@@ -42,7 +39,7 @@ module iqit_transpose
     logic       first;
     logic       last;
     pass_cfg_t  cfg;
-    pass_tag_t  tag;
+    pass2_tag_t tag;
   } request_t;
 
   typedef struct packed {
@@ -50,7 +47,7 @@ module iqit_transpose
     logic        first;
     logic        last;
     pass_cfg_t   cfg;
-    pass_tag_t   tag;
+    pass2_tag_t  tag;
   } entry_t;
 
   function automatic logic [1:0] pass_kind(input logic [2:0] log2n, input logic [1:0] kind);
@@ -132,21 +129,24 @@ module iqit_transpose
   logic [63:0] captured;
 
   // A TU takes Wc * H samples, two quarters above 1,024.
-  assign new_log2wc = (in_tag.info.log2w > ((in_tag.info.trh == TR_DCT2) ? 3'd5 : 3'd4))
-                      ? ((in_tag.info.trh == TR_DCT2) ? 3'd5 : 3'd4) : in_tag.info.log2w;
-  assign new_log2area = {1'b0, new_log2wc} + {1'b0, in_tag.info.log2h};
+  assign new_log2wc = (in_tag.log2w > ((in_tag.trh == TR_DCT2) ? 3'd5 : 3'd4))
+                      ? ((in_tag.trh == TR_DCT2) ? 3'd5 : 3'd4) : in_tag.log2w;
+  assign new_log2area = {1'b0, new_log2wc} + {1'b0, in_tag.log2h};
   assign new_double = (new_log2area > 4'd10);
 
   always_comb begin
-    new_slot.info = in_tag.info;
-    new_slot.cfg.log2n = in_tag.info.log2w;
-    new_slot.cfg.kind = pass_kind(in_tag.info.log2w, in_tag.info.trh);
+    new_slot.tag.log2w = in_tag.log2w;
+    new_slot.tag.log2h = in_tag.log2h;
+    new_slot.tag.cidx = in_tag.cidx;
+    new_slot.tag.intra = in_tag.intra;
+    new_slot.cfg.log2n = in_tag.log2w;
+    new_slot.cfg.kind = pass_kind(in_tag.log2w, in_tag.trh);
     new_slot.cfg.final_shift = 1'b1;
-    new_slot.cfg.shift = 4'(4'd12 - {1'b0, in_tag.info.bd_minus8});
+    new_slot.cfg.shift = 4'(4'd12 - {1'b0, in_tag.bd_minus8});
     new_slot.base = quarter_next;
     new_slot.two_quarters = new_double;
     new_slot.log2wc = new_log2wc;
-    new_slot.log2h = in_tag.info.log2h;
+    new_slot.log2h = in_tag.log2h;
   end
 
   // take a new TU only where its quarters are free
@@ -319,8 +319,7 @@ module iqit_transpose
     request.first = (read_k == 5'd0);
     request.last = (read_k == read_last_k);
     request.cfg = head.cfg;
-    request.tag.info = head.info;
-    request.tag.vec = read_y;
+    request.tag = head.tag;
   end
 
   always_ff @(posedge clk) begin
