@@ -153,7 +153,7 @@ CTS_DIR := $(DESIGN_DIR)/cts
 CTS_BUFFERS ?= BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 CTS_ARGS ?= -buf_list {$(CTS_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L -no_inverters -no_gate_clones \
   -max_skew 30 -max_slew 55
-CTS_HOOKS := flow/config.mk flow/clock_tree.tcl flow/clock_repair.tcl $(FLOW_SDC) constraints/iqit_func.sdc
+CTS_HOOKS := flow/config.mk flow/clock_tree.tcl flow/clock_repair.tcl flow/clock_rails.tcl $(FLOW_SDC) constraints/iqit_func.sdc
 $(eval $(call content_stamp,cts,$(PLACE_DIR)/$(DESIGN).odb $(PLACE_DIR)/$(DESIGN).sdc $(CTS_HOOKS),$(NUM_CORES) $(CTS_ARGS)))
 
 $(CTS_DIR)/$(DESIGN).odb: $(DESIGN_DIR)/stamps/cts.inputs
