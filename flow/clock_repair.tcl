@@ -285,6 +285,7 @@ report_clock_skew -setup -digits 1
 # Repair setup and hold at both corners, then legalize
 estimate_parasitics -placement
 repair_timing_helper
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_rails.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
