@@ -4,7 +4,7 @@ Azuma-IQIT specification
 Azuma-IQIT is the dequantizer and inverse transform of one VVC decoder pipe.
 It takes the coefficient levels of one transform unit (TU) at a time from the entropy decoder, dequantizes them, applies the inverse LFNST to the intra TUs that use it, runs two separable inverse transform passes and sends residuals to reconstruction in 4x4 order.
 Each of the decoder's two pipes holds one copy, and each copy sustains 4K60 4:2:0 on its own.
-The block is one flat level, ``iqit``, in ASAP7 at 1.4 GHz, with 41 SRAM macros and about 80,000 standard cells.
+The block is one flat level, ``iqit``, in ASAP7 at 1.4 GHz, with 41 SRAM macros and about 95,000 standard cells after synthesis (see `Size and LANES`_).
 
 What you see at the ports and registers is given in the *Azuma-IQIT interface*, and the streams between units in *Unit interfaces*.
 This document gives the design behind them, its floorplan and clocking, and the sizes and margins that the implementation must meet.
@@ -116,9 +116,12 @@ Size and LANES
 --------------
 
 The top's parameter ``LANES`` sets the multiplier lanes of each pass and of the LFNST.
-It is planned at 16, which gives about 80,000 cells, 15,000 of them flops, and about 13,000 um2 after synthesis.
-You can set it from 8 to 16.
-At 8 lanes a 32-point or 64-point vector takes twice the cycles, and the two pipes then share one 4K60 stream.
+It is 16, which gives 94,834 cells, 20,628 of them flops, and 13,646 um2 of cells after synthesis (run r16).
+The plan estimated about 80,000 cells, and the two passes alone now hold 53,819.
+You can set it from 8 to 16, but below 16 the block keeps up with the sustained workload only without margin, and falls behind on streams of large TUs.
+A 32-point DCT-II input adds a product to each of 16 output pairs, so at 12 lanes, as at 8, it takes two cycles, and a 64-point input takes three or four.
+With the cycle counts of `Throughput`_, the workload's TU mix then costs 1.30 cycles a sample in the passes at 12 lanes and 1.35 at 8, against 1.0 at 16.
+Scaled from the 726.2 residuals per 1,000 cycles that the workload run measures at 16 lanes, this gives about 560 and 540, within 5% of the goal of 534 before any table access, and a stream of 32x32 TUs alone drops to about 363.
 Flat sign-off on this machine fits about 110,000 cells, so a trial synthesis above 100,000 cells lowers ``LANES``, below 8 if need be.
 The locked ceiling of 160,000 cells is twice the estimate and does not replace this rule.
 
