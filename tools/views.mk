@@ -44,10 +44,12 @@ $(EQCHECK_SYNTH_DIR)/pass.rpt: $(DESIGN_DIR)/stamps/eqcheck-synth.inputs
 
 eqcheck-synth: $(EQCHECK_SYNTH_DIR)/pass.rpt
 
-# Layout netlist against the RTL
-# The layout netlist is proved straight against the RTL's reference. EQCHECK_LAYOUT_GOLDEN=synth
-# proves it against the synthesized netlist instead, whose register names survive the layout.
-EQCHECK_LAYOUT_GOLDEN ?= rtl
+# Layout netlist against the synthesized netlist
+# Register names survive the layout, so the layout netlist is proved against the synthesized netlist,
+# and that one against the RTL above. Straight against the RTL (EQCHECK_LAYOUT_GOLDEN=rtl), the proof
+# of run r16's layout ended undecided after 805 s, with 36 reference registers that synthesis drops
+# left without a partner and 1,158 unknown.
+EQCHECK_LAYOUT_GOLDEN ?= synth
 EQCHECK_LAYOUT_DIR := $(EQCHECK_DIR)/$(EQCHECK_STAGE)
 EQCHECK_STAGE_DB := $(DESIGN_DIR)/$(EQCHECK_STAGE)/$(DESIGN).odb
 EQCHECK_STAGE_NETLIST := $(if $(filter final,$(EQCHECK_STAGE)),$(FINAL_DIR)/$(DESIGN).v)
