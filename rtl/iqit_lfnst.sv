@@ -503,6 +503,16 @@ module iqit_lfnst
     end
   end
 
+  // Check that no total is held
+  // No stage behind the total register waits (the specification, Inverse LFNST), so whether it loads
+  // in a cycle without a new sum cannot be seen at the ports. Stop the simulation if a total is held.
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!s_valid || s_move || q_move)
+        else $error("iqit_lfnst: a total is held in the total register");
+    end
+  end
+
   // shift by 7 and clip
   logic signed [20:0] shifted;
 
