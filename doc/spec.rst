@@ -125,6 +125,23 @@ Scaled from the 726.2 residuals per 1,000 cycles that the workload run measures 
 Flat sign-off on this machine fits about 110,000 cells, so a trial synthesis above 100,000 cells lowers ``LANES``, below 8 if need be.
 The locked ceiling of 160,000 cells is twice the estimate and does not replace this rule.
 
+Inverse LFNST
+-------------
+
+``iqit_lfnst`` takes the ``nIn`` inputs of a TU from the tile and reads the kernel rows in output order, up to three ahead, from the two kernel macros in turn.
+Each row then passes four registered stages: the products, the sums of four, the total (started at 64 for the rounding) and the shift and clip into the output register.
+Below 16 lanes a 16-input row takes two cycles, and its second half adds to the total of the first.
+
+The output register never holds an output for a second cycle.
+The tile counts the LFNST TUs it has started, counting each one before its first input leaves and releasing it with its last output, and it takes an output in every cycle in which that count is not 0.
+No stage behind the output register ever waits, therefore, and the second half of a split row always follows the first in the next cycle.
+Each total leaves the total register at the next edge, into the output register or, for a first half, into the total of its second half.
+In a cycle in which no new sum arrives, the total register holds nothing that is read again, so whether it loads at that edge cannot be seen at the ports.
+No port sequence, table access or stall of either stream reaches a hold, at any ``LANES``.
+An assertion in ``iqit_lfnst`` stops the simulation at any edge where a total is held, so every testbench run on the RTL checks this rule.
+The testbench itself reads only the ports and the macro pins, because the sign-off command fails a testbench that reaches inside the design.
+The mutant that loads the total register in every cycle (``q_move`` stuck at 1 at that load) is therefore equivalent, and it stays a listed survivor of the mutants check.
+
 Clocks and modes
 ----------------
 
@@ -265,6 +282,33 @@ In ``test_mode`` every gate is open through its test enable.
 
 With every gate closed, only the ungated units, the reset stages and the tree up to the gates keep switching.
 They hold about 1,100 of the 15,000 flops, so idle standard-cell power is estimated at about 10% of the workload's, against the 15% limit.
+
+Macro enables
+~~~~~~~~~~~~~
+
+A macro is enabled at a rising edge of its clock pin where its chip enable (``ce_in``) is high, or on a register file its write or read enable (``wen_in``, ``ren_in``).
+With no TU in flight and no table access open, no macro is enabled.
+The idle power figure relies on this rule, because a macro is clocked from its unit's branch, and an access in an idle cycle means that the branch is running.
+Each kind of macro may be enabled only as the table gives.
+
+.. list-table:: When a macro may be enabled
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Macros
+     - Enabled only while
+   * - Tile, transpose and reorder register files (``fakeregfile_64x64``)
+     - a TU is in flight
+   * - Scaling list and matrix macros (``fakeram7_64x256``)
+     - a TU is in flight, or an access to a 256-bit table is open
+   * - LFNST kernels (``fakeram_256x128``)
+     - a TU with ``INTRA`` 1 and ``LFNST_IDX`` not 0 is in flight, or an access to the LFNST tables is open
+
+A TU is in flight from the cycle its first level beat is accepted to the cycle its last residual beat is accepted.
+A table access is open from the cycle its address is accepted to the cycle its response is accepted, and while ``s_axi_aresetn`` is asserted, because an access already handed to the core completes during an AXI reset.
+A core reset stops every macro.
+The units finish the accesses under way up to the fifth edge after ``rst_n`` falls, where every unit flop takes its reset, and from the sixth edge until ``coef_ready`` rises no macro is enabled.
+The testbench checks these rules in every run at the enable pins of every macro model, and fails the run at any edge that breaks them, naming the macro.
 
 Core path
 ---------

@@ -126,8 +126,9 @@ def build(args, work, netlist_path, root):
                              "--out", str(cells), "--skip"] + netlist.MACROS, stdout=subprocess.DEVNULL)
     if result.returncode != 0:
         netlist.fail(TAG, "no cell models")
-    sources = [cells, *[root / "tb" / "models" / f"{macro}.sv" for macro in netlist.MACROS], netlist_path,
-               root / "tb" / "iqit_tb.sv", root / "tests" / "power" / "power_main.cpp"]
+    models = root / "tb" / "models"
+    sources = [cells, models / "iqit_macro_rules.sv", *[models / f"{macro}.sv" for macro in netlist.MACROS],
+               netlist_path, root / "tb" / "iqit_tb.sv", root / "tests" / "power" / "power_main.cpp"]
     digest = hashlib.sha256()
     for source in sources:
         if not source.is_file():

@@ -165,7 +165,7 @@ def main():
 
     # cell models
     models = root / "tb" / "models"
-    macro_models = [models / f"{macro}.sv" for macro in netlist.MACROS]
+    macro_models = [models / "iqit_macro_rules.sv", *[models / f"{macro}.sv" for macro in netlist.MACROS]]
     for model in macro_models:
         if not model.is_file():
             netlist.fail(TAG, f"no macro model {model}")

@@ -17,18 +17,18 @@ sdc = ["constraints/iqit_func.sdc"]
 name = "shift"
 sdc = ["constraints/iqit_shift.sdc"]
 
-# macros with own simulation models
+# macros with own simulation models, which check the testbench's enable rules
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
+model = ["tb/models/iqit_macro_rules.sv", "tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
+model = ["tb/models/iqit_macro_rules.sv", "tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["tb/models/iqit_macro_rules.sv", "tb/models/fakeram_256x128.sv"]
 
 # scan
 [[inserted]]

@@ -819,9 +819,11 @@ module iqit_tb;
 
   // residual expectations, cleared by a core reset
   int expect_tu [$];
+  int lfnst_tus = 0;
   int expect_offset = 0;
   bit monitor_armed = 1'b0;
   int resid_ready_percent = 100;
+  int resid_hold_after = -1;
   int resid_fires = 0;
   int wrong_beats = 0;
   int wrong_tus = 0;
@@ -843,6 +845,7 @@ module iqit_tb;
     core_reset_reported = 1'b0;
     tus_dropped += expect_tu.size();
     expect_tu.delete();
+    lfnst_tus = 0;
     expect_offset = 0;
     wrong_beats = 0;
     done_cidx = '{0, 0, 0};
@@ -908,6 +911,56 @@ module iqit_tb;
     end
   endtask
 
+  // macro enable rules
+
+  // Every unit flop takes the core reset at the fifth edge after rst_n falls, so a macro still sees
+  // an enable from before the reset at that edge and none from the next.
+  localparam int RESET_ENABLE_EDGES = 5;
+
+  function automatic bit uses_lfnst(input logic [33:0] desc);
+    return desc[27] && desc[23:22] != 2'd0;
+  endfunction
+
+  function automatic void note_access(input logic [15:0] address, inout bit matrix_access, inout bit kernel_access);
+    if (address_kind(address) == K_TABLE256) matrix_access = 1'b1;
+    if (address_kind(address) == K_TABLE128) kernel_access = 1'b1;
+  endfunction
+
+  // Say which macro kinds may be enabled at the coming edge. This cycle's level and residual
+  // handshakes count too, because the driver and the monitor move the TU queue at this same negedge.
+  function automatic void macro_rules(input bit axi_down);
+    bit tu_open;
+    bit lfnst_open;
+    bit matrix_access;
+    bit kernel_access;
+    bit draining;
+    bit settled;
+
+    // TUs in flight
+    tu_open = expect_tu.size() != 0 || (coef_valid && coef_ready === 1'b1) || (resid_valid === 1'b1 && resid_ready);
+    lfnst_open = lfnst_tus != 0 || (coef_valid && coef_ready === 1'b1 && coef_first && uses_lfnst(coef_desc));
+
+    // table accesses taken and not yet answered, and any that an AXI reset leaves in the core
+    matrix_access = axi_down;
+    kernel_access = axi_down;
+    foreach (aw_address[i]) note_access(aw_address[i], matrix_access, kernel_access);
+    foreach (ar_address[i]) note_access(ar_address[i], matrix_access, kernel_access);
+
+    // core reset, which lets the work under way end and then stops every macro until coef_ready rises
+    draining = core_reset_state != 0 && cycle - core_reset_cycle < RESET_ENABLE_EDGES;
+    settled = core_reset_state != 0 && !draining;
+
+    iqit_macro_rules::in_reset = settled;
+    iqit_macro_rules::allowed[iqit_macro_rules::REGISTER_FILE] = draining || (!settled && tu_open);
+    iqit_macro_rules::allowed[iqit_macro_rules::MATRIX] = draining || (!settled && (tu_open || matrix_access));
+    iqit_macro_rules::allowed[iqit_macro_rules::KERNEL] = draining || (!settled && (lfnst_open || kernel_access));
+
+    // report what the macro models found at the last edge
+    while (iqit_macro_rules::faults.size() != 0) begin
+      fail(iqit_macro_rules::faults.pop_front());
+    end
+  endfunction
+
   always @(negedge clk) begin : cycle_checks
     logic [40:0] axi_outputs;
     int writes_open;
@@ -946,6 +999,7 @@ module iqit_tb;
       if (coef_ready === 1'b1) begin
         core_ready_latency = cycle - core_release_cycle + 1;
         core_reset_state = 0;
+        iqit_macro_rules::armed = 1'b1;
         window_cycles--;
         $display("[tb] coef_ready rose %0d cycles after rst_n", core_ready_latency);
       end else if (cycle - core_release_cycle + 1 > 16) begin
@@ -1123,6 +1177,9 @@ module iqit_tb;
       if (s_axi_arvalid && s_axi_arready === 1'b1) ar_count++;
       if (s_axi_rready && s_axi_rvalid === 1'b1) r_count++;
     end
+
+    // macro enables
+    macro_rules(axi_down);
   end
 
   // level stream driver
@@ -1140,6 +1197,7 @@ module iqit_tb;
   int stream_last = 0;
   string stream_what = "";
   bit stream_busy = 1'b0;
+  bit stream_sent = 1'b0;
   event stream_posted;
   event stream_completed;
 
@@ -1183,6 +1241,7 @@ module iqit_tb;
     stream_last = last;
     stream_what = what;
     stream_busy = 1'b1;
+    stream_sent = 1'b0;
     -> stream_posted;
     while (stream_busy) @(stream_completed);
   endtask
@@ -1220,6 +1279,7 @@ module iqit_tb;
         if (fire) begin
           if (beat == 0) begin
             expect_tu.push_back(tu);
+            if (uses_lfnst(tu_desc(tu))) lfnst_tus++;
           end
           if (first_coef_cycle < 0) begin
             first_coef_cycle = cycle;
@@ -1252,6 +1312,7 @@ module iqit_tb;
         end
       end
       coef_valid = 1'b0;
+      stream_sent = 1'b1;
 
       // drain
       waited = 0;
@@ -1282,6 +1343,7 @@ module iqit_tb;
     desc = tu_desc(tu);
     tu_last_resid_cycle[tu] = cycle;
     void'(expect_tu.pop_front());
+    if (uses_lfnst(desc)) lfnst_tus--;
     expect_offset = 0;
     wrong_beats = 0;
     if (desc[7:6] < 3) begin
@@ -1368,7 +1430,8 @@ module iqit_tb;
         check_residual();
       end
       next_cycle();
-      resid_ready = monitor_armed && (resid_ready_percent >= 100 || chance(resid_ready_percent));
+      resid_ready = monitor_armed && (resid_ready_percent >= 100 || chance(resid_ready_percent)) &&
+                    (resid_hold_after < 0 || resid_fires < resid_hold_after);
     end
   end
 
@@ -1683,6 +1746,14 @@ module iqit_tb;
     core_reset_cycles = 40;
     check_counters("after the short core resets");
 
+    // Core resets while the output reorder drains. Successive beats move the read at the reset edge from
+    // macro to macro, and twelve of them reach all eight.
+    for (int offset = 0; offset < 12; offset++) begin
+      core_reset_with_backlog(offset);
+    end
+    stream_all("traffic after the core resets with a backlog");
+    check_counters("after the core resets with a backlog");
+
     // window and axi_phase over every core reset of the run
     $display("[tb] coef_ready 0 in %0d of %0d cycles of %0d core resets, %0d level beats taken in them",
              window_cycles - window_ready_cycles, window_cycles, core_resets, window_beats_taken);
@@ -1698,6 +1769,38 @@ module iqit_tb;
         core_alone_high * 2 > core_alone_cycles + core_resets) begin
       fail("axi_phase did not toggle every clk cycle through the core resets");
     end
+  endtask
+
+  // Hold the residual stream some beats into a TU eight samples wide, and assert a core reset once the
+  // output reorder holds the TU whole. The reset lets resid_out take a beat in every cycle, so the reorder
+  // reads one word a cycle up to the edge at which its own reset lands. The 4x4 blocks of such a TU spread
+  // eight successive reads over the eight macros.
+  task automatic core_reset_with_backlog(input int offset);
+    logic [33:0] desc;
+    int target;
+    int held_cycles;
+    target = -1;
+    for (int tu = tu_count - 1; tu >= 0; tu--) begin
+      desc = tu_desc(tu);
+      if (desc[2:0] == 3'd3 && desc[5:3] >= 3'd4) target = tu;
+    end
+    if (target < 0) abort("the case holds no TU 8 samples wide and at least 16 tall");
+    resid_hold_after = resid_fires + tu_resid_start[target] + offset;
+    fork
+      send_tus(0, target + 2, $sformatf("core reset with residuals held at beat %0d of TU %0d", offset, target));
+      begin
+        held_cycles = 0;
+        while (!stream_sent || resid_fires < resid_hold_after || held_cycles < 200) begin
+          next_cycle();
+          if (stream_sent && resid_fires >= resid_hold_after) held_cycles++;
+        end
+        core_reset_assert();
+        wait_cycles(16);
+        core_reset_release();
+        wait_core_ready();
+      end
+    join
+    resid_hold_after = -1;
   endtask
 
   // Assert the core reset some cycles after a word's last lane is taken. The answer must come while the

@@ -19,4 +19,11 @@ module fakeram_256x128 (
     end
   end
 
+  // check the enable rules of the testbench
+  always @(posedge clk) begin
+    if (iqit_macro_rules::armed && ce_in !== 1'b0 && !iqit_macro_rules::allowed[iqit_macro_rules::KERNEL]) begin
+      iqit_macro_rules::report($sformatf("%m"), iqit_macro_rules::KERNEL, "ce_in", ce_in);
+    end
+  end
+
 endmodule

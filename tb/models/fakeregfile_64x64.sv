@@ -29,4 +29,17 @@ module fakeregfile_64x64 (
     end
   end
 
+  // check the enable rules of the testbench
+  always @(posedge wclk) begin
+    if (iqit_macro_rules::armed && wen_in !== 1'b0 && !iqit_macro_rules::allowed[iqit_macro_rules::REGISTER_FILE]) begin
+      iqit_macro_rules::report($sformatf("%m"), iqit_macro_rules::REGISTER_FILE, "wen_in", wen_in);
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (iqit_macro_rules::armed && ren_in !== 1'b0 && !iqit_macro_rules::allowed[iqit_macro_rules::REGISTER_FILE]) begin
+      iqit_macro_rules::report($sformatf("%m"), iqit_macro_rules::REGISTER_FILE, "ren_in", ren_in);
+    end
+  end
+
 endmodule
