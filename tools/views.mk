@@ -91,6 +91,7 @@ eqcheck: $(EQCHECK_SYNTH_DIR)/pass.rpt $(EQCHECK_LAYOUT_DIR)/pass.rpt
 # The final stage gives the netlist, SPEF and GDS. Until it exists the views come from the routed
 # database, and VIEWS_STAGE can name an earlier stage (cts, place) for trials.
 VIEWS_DIR := $(DESIGN_DIR)/views
+VIEWS_THREADS ?= $(NUM_CORES)
 VIEWS_STAGE ?= $(firstword $(foreach stage,final repair route,\
   $(if $(wildcard $(DESIGN_DIR)/$(stage)/$(DESIGN).odb),$(stage))))
 VIEWS_DB := $(DESIGN_DIR)/$(VIEWS_STAGE)/$(DESIGN).odb
@@ -100,65 +101,130 @@ VIEWS_CORNERS := slow typical fast
 VIEWS_LIBS_slow := $(SYNTH_LIBS)
 VIEWS_LIBS_typical := $(subst _SS_,_TT_,$(SYNTH_LIBS))
 VIEWS_LIBS_fast := $(subst _SS_,_FF_,$(SYNTH_LIBS))
-VIEWS_SDCS := constraints/iqit_func.sdc constraints/iqit_shift.sdc
+VIEWS_MODES := func shift
+VIEWS_CONSTRAINTS := $(foreach mode,$(VIEWS_MODES),constraints/$(DESIGN)_$(mode).sdc)
 VIEWS_SPEF := $(if $(VIEWS_ROUTED),$(VIEWS_DIR)/$(DESIGN).spef)
-VIEWS_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_SPEF) \
+VIEWS_DEF := $(if $(filter final,$(VIEWS_STAGE)),$(FINAL_DIR)/$(DESIGN).def,$(VIEWS_DIR)/$(DESIGN).def)
+VIEWS_SCRIPTS := scripts/write_abstract.tcl scripts/abstract_power.py scripts/bump_sources.py \
+  scripts/write_mode_sdc.tcl scripts/sdc_reasons.py scripts/write_timing_view.tcl scripts/stage_netlist.tcl
+VIEWS_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).bumps.toml $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_SPEF) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-  $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEWS_SDCS))) \
-  $(if $(filter final,$(VIEWS_STAGE)),$(VIEWS_DIR)/$(DESIGN).gds)
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc $(VIEWS_DIR)/$(DESIGN)_$(mode)_reference.tsv) \
+  $(if $(filter final,$(VIEWS_STAGE)),$(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/clock.rpt)
 
 ifeq ($(VIEWS_STAGE),)
-views:
+views views-check:
 	@echo "views: no final or routed database under $(DESIGN_DIR); run make route, or name a stage in VIEWS_STAGE"
 	@exit 1
 else
-$(eval $(call content_stamp,views,$(VIEWS_DB) $(VIEWS_SDCS) scripts/write_abstract.tcl scripts/write_timing_view.tcl \
-  scripts/stage_netlist.tcl $(if $(filter final,$(VIEWS_STAGE)),$(addprefix $(FINAL_DIR)/$(DESIGN).,gds v spef)),\
+$(eval $(call content_stamp,views,$(VIEWS_DB) $(VIEWS_CONSTRAINTS) $(VIEWS_SCRIPTS) \
+  $(if $(filter final,$(VIEWS_STAGE)),$(addprefix $(FINAL_DIR)/$(DESIGN).,def gds v spef)),\
   $(VIEWS_STAGE) $(VIEWS_CORNERS)))
 
 # Abstract, netlist and parasitics
+# The supply pins of the abstract are the M9 straps that the bump pads of the IR check cover, and M9
+# is blocked between them, so that the top lands its bumps where the block's drop was judged.
 $(VIEWS_DIR)/$(DESIGN).lef: $(DESIGN_DIR)/stamps/views.inputs
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	@echo "views: from the $(VIEWS_STAGE) stage, $(VIEWS_DB)" | tee $(VIEWS_DIR)/views.log
-	VIEW_DB=$(VIEWS_DB) VIEW_LEF=$@ VIEW_SPEF=$(if $(filter route,$(VIEWS_STAGE)),$(VIEWS_SPEF)) \
-	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  $(LAYPNR) -exit scripts/write_abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	VIEW_DB=$(VIEWS_DB) VIEW_LEF=$(VIEWS_DIR)/router.lef VIEW_SPEF=$(if $(filter route,$(VIEWS_STAGE)),$(VIEWS_SPEF)) \
+	  VIEW_DEF=$(if $(filter final,$(VIEWS_STAGE)),,$(VIEWS_DEF)) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(LAYPNR) -threads $(VIEWS_THREADS) -exit scripts/write_abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+	python3 scripts/bump_sources.py --def $(VIEWS_DEF) --out $(VIEWS_DIR)/$(DESIGN).bumps.toml \
+	  | tee -a $(VIEWS_DIR)/views.log; exit $${PIPESTATUS[0]}
+	python3 scripts/abstract_power.py --lef $(VIEWS_DIR)/router.lef --def $(VIEWS_DEF) \
+	  --bumps $(VIEWS_DIR)/$(DESIGN).bumps.toml --out $@.new | tee -a $(VIEWS_DIR)/views.log; exit $${PIPESTATUS[0]}
+	rm $(VIEWS_DIR)/router.lef
 ifeq ($(VIEWS_STAGE),final)
 	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
 	@echo "views: netlist, SPEF and GDS of the final stage" | tee -a $(VIEWS_DIR)/views.log
 else
 	STAGE_DB=$(VIEWS_DB) NETLIST_OUT=$(VIEWS_DIR)/$(DESIGN).v \
-	  $(LAYPNR) -exit scripts/stage_netlist.tcl > $(VIEWS_DIR)/netlist.log 2>&1 \
+	  $(LAYPNR) -threads $(VIEWS_THREADS) -exit scripts/stage_netlist.tcl > $(VIEWS_DIR)/netlist.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/netlist.log; exit 1; }
 	@echo "views: netlist written from the $(VIEWS_STAGE) database; no GDS before the final stage" \
 	  | tee -a $(VIEWS_DIR)/views.log
 endif
 	@echo "views: $(if $(VIEWS_SPEF),one SPEF for every corner$(comma) since the kit has one extraction model,no SPEF before routing)" \
 	  | tee -a $(VIEWS_DIR)/views.log
-	cp $(VIEWS_SDCS) $(VIEWS_DIR)/
+	mv $@.new $@
 
-$(VIEWS_DIR)/$(DESIGN).v $(VIEWS_SPEF) $(VIEWS_DIR)/$(DESIGN).gds $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEWS_SDCS))): \
-  $(VIEWS_DIR)/$(DESIGN).lef
+$(VIEWS_DIR)/$(DESIGN).bumps.toml $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_SPEF) $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_DIR)/$(DESIGN).lef
 	@test -f $@ || { echo "views: $@ was not written"; exit 1; }
+
+# Constraints of each mode, written by the timer on the extracted layout, so that they name no
+# helper and each port delay counts from a pin of the layout at the mean clock arrival
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN).lef constraints/$(DESIGN)_%.sdc
+	@echo "views: $* constraints"
+	VIEW_DB=$(VIEWS_DB) VIEW_SPEF=$(VIEWS_SPEF) VIEW_CLOCKS=$(VIEWS_CLOCKS) VIEW_CONSTRAINTS=constraints/$(DESIGN)_$*.sdc \
+	  VIEW_CORNERS="SS TT FF" VIEW_LIBS_SS="$(VIEWS_LIBS_slow)" VIEW_LIBS_TT="$(VIEWS_LIBS_typical)" \
+	  VIEW_LIBS_FF="$(VIEWS_LIBS_fast)" VIEW_SDC_OUT=$(VIEWS_DIR)/$*_written.sdc \
+	  VIEW_REFERENCE_OUT=$(VIEWS_DIR)/$(DESIGN)_$*_reference.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -threads $(VIEWS_THREADS) -exit scripts/write_mode_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+	grep '^write_mode_sdc: .* mean' $(VIEWS_DIR)/sdc_$*.log | tee -a $(VIEWS_DIR)/views.log
+	python3 scripts/sdc_reasons.py --written $(VIEWS_DIR)/$*_written.sdc --constraints constraints/$(DESIGN)_$*.sdc \
+	  --out $@ | tee -a $(VIEWS_DIR)/views.log; exit $${PIPESTATUS[0]}
+	rm $(VIEWS_DIR)/$*_written.sdc
+
+$(VIEWS_DIR)/$(DESIGN)_%_reference.tsv: $(VIEWS_DIR)/$(DESIGN)_%.sdc
+	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
 
 # Timing views, one corner a session
 # With several corners loaded, every view takes the slow corner's clock-to-output. The clock
 # port's driving cell is left out, because the timing model would count it into every arc.
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).lef
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_func.sdc
 	@echo "views: $* timing view"
-	grep -v '^ *set_driving_cell' constraints/iqit_func.sdc > $(VIEWS_DIR)/func_$*.sdc
+	grep -v '^ *set_driving_cell' $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(VIEWS_DIR)/func_$*.sdc
 	VIEW_DB=$(VIEWS_DB) VIEW_LIBS="$(VIEWS_LIBS_$*)" VIEW_SDC=$(VIEWS_DIR)/func_$*.sdc \
 	  VIEW_CLOCKS=$(VIEWS_CLOCKS) VIEW_SPEF=$(VIEWS_SPEF) VIEW_LIBRARY=$(DESIGN)_$* VIEW_OUT=$@ \
 	  PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYPNR) -exit scripts/write_timing_view.tcl > $(VIEWS_DIR)/timing_$*.log 2>&1 \
+	  $(LAYPNR) -threads $(VIEWS_THREADS) -exit scripts/write_timing_view.tcl > $(VIEWS_DIR)/timing_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
 	@test -s $@ || { echo "views: $@ is empty"; exit 1; }
 	rm $(VIEWS_DIR)/func_$*.sdc
 
+# Clock report of the repaired layout, judged against the clock targets
+$(VIEWS_DIR)/clock.rpt: $(VIEWS_DIR)/$(DESIGN).lef
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=repair
+	cp $(DESIGN_DIR)/repair/clock.rpt $@
+
 views: $(VIEWS_FILES)
 	@echo "views: $(VIEWS_DIR)"
-	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEWS_FILES)) | awk '{ printf "  %-22s %12s\n", $$NF, $$5 }' | tee -a views.log
+	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEWS_FILES)) | awk '{ printf "  %-26s %12s\n", $$NF, $$5 }' | tee -a views.log
+
+# The views as an integrator reads them: a top with one instance, timed from the LEF, the Liberty
+# and the func SDC at the slow and fast corners, against the block's netlist with its SPEF and the
+# same SDC at SS and FF. VIEWS_CHECK_DIR may name a copy of the views, to show the check failing;
+# the block's own figures always come from VIEWS_DIR.
+VIEWS_CHECK_DIR ?= $(VIEWS_DIR)
+VIEWS_CHECK_OUT ?= $(DESIGN_DIR)/views_check
+VIEWS_CHECK_RUN = $(LAYPNR) -threads $(VIEWS_THREADS) -exit scripts/views_check.tcl
+
+.PHONY: views-check
+views-check:
+	@rm -rf $(VIEWS_CHECK_OUT) && mkdir -p $(VIEWS_CHECK_OUT)
+	python3 scripts/views_check.py prepare --views $(VIEWS_CHECK_DIR) --work $(VIEWS_CHECK_OUT) --corners slow fast
+	for corner in slow fast; do \
+	  echo "views-check: top with the $$corner Liberty"; \
+	  libraries="$(VIEWS_LIBS_slow)"; [ $$corner = fast ] && libraries="$(VIEWS_LIBS_fast)"; \
+	  CHECK_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(VIEWS_CHECK_DIR)/$(DESIGN).lef" \
+	  CHECK_LIBS="$$libraries $(VIEWS_CHECK_DIR)/$(DESIGN)_$$corner.lib" CHECK_NETLIST=$(VIEWS_CHECK_OUT)/$(DESIGN)_top.v \
+	  CHECK_TOP=$(DESIGN)_top CHECK_SDC=$(VIEWS_CHECK_OUT)/top_$$corner.sdc CHECK_SPEF= \
+	  CHECK_OUT=$(VIEWS_CHECK_OUT)/model_$$corner.tsv $(VIEWS_CHECK_RUN) > $(VIEWS_CHECK_OUT)/model_$$corner.log 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK_OUT)/model_$$corner.log; exit 1; }; \
+	done
+	for corner in SS FF; do \
+	  echo "views-check: block netlist and SPEF at $$corner"; \
+	  libraries="$(VIEWS_LIBS_slow)"; [ $$corner = FF ] && libraries="$(VIEWS_LIBS_fast)"; \
+	  CHECK_LEFS= CHECK_LIBS="$$libraries" CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v CHECK_TOP=$(DESIGN) \
+	  CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN).spef \
+	  CHECK_OUT=$(VIEWS_CHECK_OUT)/block_$$corner.tsv CHECK_NO_CRPR_OUT=$(VIEWS_CHECK_OUT)/block_$${corner}_no_crpr.tsv \
+	  $(VIEWS_CHECK_RUN) > $(VIEWS_CHECK_OUT)/block_$$corner.log 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK_OUT)/block_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/views_check.py compare --work $(VIEWS_CHECK_OUT) --pairs slow:SS fast:FF
 endif
 
 # equivalence under a neutral name
