@@ -65,6 +65,7 @@ ci-layout: final
 signoff: final
 	python3 scripts/bump_sources.py --def $(FINAL_DIR)/$(DESIGN).def --out $(FINAL_DIR)/$(DESIGN).bumps.toml
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/iqit -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -6,6 +6,12 @@ read_db $::env(VIEW_DB)
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 puts "write_abstract: $::env(VIEW_LEF)"
 
+# Write the straps of a stage before the final one, which has its own DEF
+if {$::env(VIEW_DEF) ne ""} {
+  write_def $::env(VIEW_DEF)
+  puts "write_abstract: $::env(VIEW_DEF)"
+}
+
 # Extract the routed wires
 if {$::env(VIEW_SPEF) ne ""} {
   define_process_corner -ext_model_index 0 X
