@@ -1,49 +1,157 @@
 Azuma-IQIT integration notes
 ============================
 
-Azuma-IQIT is the dequantizer and inverse transform of one VVC decoder pipe, a flat hard block in ASAP7 at 1.4 GHz with 41 SRAM macros.
-Each of the decoder's two pipes takes one instance.
-The block sits between the entropy decoder (west) and reconstruction (east), with its AXI4-Lite table port, clock and resets on the north edge and scan on the south edge.
-The ports, registers and tables are specified in the *Azuma-IQIT interface*, and the design, floorplan and budgets in the *Azuma-IQIT specification*.
+Azuma-IQIT is the dequantizer and inverse transform of one VVC decoder pipe, a flat hard block in ASAP7 at 1.4 GHz with 41 SRAM macros, and each of the decoder's two pipes takes one instance.
+It takes coefficient levels from the entropy decoder on its west edge and sends residuals to reconstruction on its east edge, and software loads its tables over an AXI4-Lite port on the north edge.
+The ports and registers are specified in the *Azuma-IQIT interface*, and the design with its floorplan and budgets in the *Azuma-IQIT specification*.
 
 Views
 -----
 
-The Makefile builds every view from the repository's own checkout.
-``make final`` writes the GDS, DEF, netlist and SPEF into ``build/iqit/final/``, ``make views`` collects them with the abstract LEF, the Liberty views and the SDCs in ``build/iqit/views/``, and ``make clock-report`` writes the clock report of the repaired layout into ``build/iqit/repair/clock.rpt``.
-The clock report fails when the skew or an insertion misses its target.
+``make views`` writes the hand-off views of the final layout into ``build/iqit/views/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 14 26 60
 
    * - View
+     - File
      - Contents
-   * - GDS
-     - the routed block with its standard cells merged
-   * - LEF
-     - abstract with the outline, pins, M1 to M7 blocked over the core, and the M8 and M9 straps as ``VDD`` and ``VSS`` pins
-   * - Liberty
-     - abstract of the port timing at SS, TT and FF, in ``func``, each written in a session with that corner alone
+   * - Abstract
+     - ``iqit.lef``
+     - outline, signal pins, ``VDD`` and ``VSS`` pins on the M9 straps that the bump pads cover, M1 to M8 blocked over the whole outline and M9 blocked between the supply pins
+   * - Timing
+     - ``iqit_slow.lib``, ``iqit_typical.lib``, ``iqit_fast.lib``
+     - port arcs in ``func`` at SS, TT and FF from the extracted layout, each corner written with its own libraries alone
+   * - Constraints
+     - ``iqit_func.sdc``, ``iqit_shift.sdc``
+     - the block's constraints of each mode as the timer holds them on the final layout, with the port budgets as plain delays from the clock pin of one port register (``-reference_pin``) and the reason for each exception in a comment beside it
+   * - Arrival tables
+     - ``iqit_func_reference.tsv``, ``iqit_shift_reference.tsv``
+     - the early and late clock arrival at each reference pin, and at the endpoint of each reset bound, at SS, TT and FF
    * - Netlist
-     - Verilog of the routed block, scan chains included
-   * - SPEF
-     - parasitics extracted from the routed block
-   * - SDC
-     - one file for each mode, ``func`` and ``shift``; both source the sign-off command's ``sdc.tcl`` for the port budgets, so a resolved copy is needed where that file is absent
+     - ``iqit.v``
+     - Verilog of the final layout, scan chains included
+   * - Parasitics
+     - ``iqit.spef``
+     - extracted from the final layout, one file for every corner because the kit has one extraction model
+   * - Layout
+     - ``iqit.gds``
+     - the final layout with its standard cells merged and the macros referred to by name
+   * - Bump plan
+     - ``iqit.bumps.toml``
+     - the bump feed points that the IR-drop check assumed
    * - Clock report
-     - insertion (least, mean and latest arrival) and skew at SS for each gated branch, the whole ``clk`` domain with its SRAM clock pins, and ``clk_axi``, with a pass or fail against each clock target
+     - ``clock.rpt``
+     - insertion and skew at SS for each gated branch, the ``clk`` domain with its SRAM clock pins, and ``clk_axi``, each against its target, and the insertion at the ``clk`` pin
 
-The kit's SRAM macros are abstracts with a typical-only Liberty and no layout.
-The GDS refers to them by name, and every timing figure that runs through them, the Liberty abstract's included, is an estimate.
+The SDCs read with the netlist and SPEF alone.
+A top that times the block from its Liberty abstract has no reference pin, so it takes the pin's arrival at its corner from the arrival table.
+Add it to an input delay (the late arrival to ``-max``, the early one to ``-min``) and subtract it from an output delay (the early arrival from ``-max``, the late one from ``-min``).
+Take the early arrival at a reset bound's endpoint off the ``-ignore_clock_latency`` bound, and keep your global derates on the block's instance.
+
+``make views-check`` reads the views back as your top will.
+It builds a small top with one instance of the block, read from the LEF, the slow and fast Liberty views and the hand-off ``func`` SDC, and compares the slack of every port with the block's own on its netlist and SPEF (run r15).
+It fails when a timed port has no path through the views, or when a port's slack through the views differs from the block's own (without the block's clock reconvergence credit, which a model cannot make) by more than 8 ps for the better or 10 ps for the worse, 50 ps at a reset.
+Run it on the views you receive before you place the block.
+
+Placing the block
+-----------------
+
+The outline is 315.58 x 198.18 um (62,541 um2), and the core sits 1.08 um inside it on every side (313.42 x 196.02 um).
+The floorplan sizes the core from the standard-cell area of run r13's routed design (17,513 um2) and the 21,192 um2 of macros at 63% utilization and 1.6:1.
+Run r16 was laid out on this outline, and run r13 was laid out on a core of 314.06 x 196.56 um.
+The LEF of the release run is the reference.
+
+Place the block unrotated, with the pipe running west to east, so that the streams face their neighbours and the M9 straps run north to south under your bumps.
+
+.. list-table:: Pins by side
+   :header-rows: 1
+   :widths: 10 60 10 20
+
+   * - Side
+     - Ports
+     - Pins
+     - Layer
+   * - west
+     - ``coef_valid``, ``coef_ready``, ``coef_data[63:0]``, ``coef_first``, ``coef_last``, ``coef_desc[33:0]``
+     - 102
+     - M4
+   * - east
+     - ``resid_valid``, ``resid_ready``, ``resid_data[63:0]``, ``resid_first``, ``resid_last``
+     - 68
+     - M4
+   * - north
+     - ``s_axi_*`` (114), ``clk``, ``rst_n``, ``s_axi_aresetn``, ``axi_phase``
+     - 118
+     - M5
+   * - south
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``
+     - 34
+     - M5
+
+``clk`` lies within 2 um of the middle of the north edge.
+
+The block uses every metal layer up to M9.
+Signals route on M2 to M7, and clocks on M4 to M7.
+The supply grid has M1 and M2 rails, M7 straps running north to south (0.544 um wide), M8 straps running west to east across the core (1.6 um) and M9 straps running north to south (1.944 um), all on a pitch of 6.48 um for each rail.
+M8 and M9 carry nothing but the grid.
+The abstract blocks M1 to M8 over the whole outline and M9 everywhere outside the supply pins, so your top routes no signal and no grid across the block.
+Route around it, and feed it only through bumps on its M9 pins.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on the M9 straps that lie under the SoC's bump pads, 18 straps of ``VDD`` and 14 of ``VSS`` on the present outline.
+The block's static IR drop was checked with the bumps as the only feed points, in the plan below.
+Coordinates are from the south-west corner of the outline.
+
+.. list-table:: Bump plan of the IR-drop check
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``VDD``
+     - ``VSS``
+   * - Pad and pitch
+     - 16 um pads on a 50 um pitch
+     - 16 um pads on a 50 um pitch
+   * - Grid
+     - centred on the outline
+     - offset by 25 um in x and y
+   * - Bumps
+     - 21 (7 columns of 3)
+     - 24 (6 columns of 4)
+   * - Bump centres (um)
+     - x from 7.79 to 307.79, y from 49.09 to 149.09
+     - x from 32.79 to 282.79, y from 24.09 to 174.09
+   * - Feed points
+     - 162
+     - 168
+
+A pad feeds every M9 strap of its rail whose centre line lies under it, at three points 6 um apart along the strap.
+These are the feed points of the committed bump plan for the present outline.
+Run r13, on its slightly larger outline, had 153 on ``VDD`` and 168 on ``VSS``.
+If your bumps lie elsewhere, the block's IR drop must be checked again with your feed points.
+
+The limit is 2.5% of the supply on each rail (17.5 mV of 0.70 V at the typical corner of the check), counted from the bump feed points down to the cells.
+It is the block's share only.
+The drops of the levels add, so the SoC's budget must hold the package, the bumps and any grid of yours on top of these 2.5%.
+The worst ``VSS`` point of run r13, 1.3 mV under the limit, was a clock buffer at the end of a rail stub.
+The flow now moves such buffers next to a rail stack, and the release run gives the new figure.
 
 Clocks
 ------
 
-``clk`` is the only clock input, 1.4 GHz (714 ps), at the middle of the north edge.
-The block divides it by two for its AXI domain (``clk_axi``, 700 MHz), which has no port.
-Insertion inside the block is at most 380 ps for ``clk`` and 450 ps for ``clk_axi``, given in the clock report.
-The clock report also gives the insertion at the ``clk`` pin that the SoC's tree balances the block to, the mean arrival over the core domain's flops and SRAM clock pins: 338.1 ps at SS with 5% OCV (304.1 to 354.9 ps) on the layout of run r13.
+``clk`` is the only clock input, 1.4 GHz (714 ps) in functional mode and 200 MHz (5 ns) in shift.
+Balance your tree to the block's insertion at the ``clk`` pin, which is the mean clock arrival over the core domain's flops and SRAM clock pins.
+It is 338.1 ps at SS with 5% OCV, with arrivals from 304.1 to 354.9 ps (run r14's clock check on the layout of run r13).
+The port budgets count from that mean arrival, so with your tree balanced to it they apply at the pins.
+
+The block divides ``clk`` by two for its AXI domain (``clk_axi``, 700 MHz), which has no port.
+Its flops see ``clk_axi`` from 302.5 to 312.6 ps after the ``clk`` pin (same run).
+Because ``clk_axi`` has no port, the Liberty views give the AXI ports' arcs against ``clk``.
+Time them in your top against ``clk`` over two cycles (a multicycle path of 2 for setup and 1 for hold).
 
 ``axi_phase`` is 1 in the ``clk`` cycle that ends on a rising edge of ``clk_axi``.
 The fabric clocks its side of the AXI4-Lite port at 700 MHz in phase with ``clk_axi``.
@@ -58,99 +166,222 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain, both active low.
-Each may assert at any time and is synchronized inside the block on release.
-The pins are bounded to one core period from the pin to the synchronizers, with no hold check, so drive them glitch-free from the SoC's reset controller.
+Each asserts asynchronously at any time and is released through a synchronizer inside the block.
+A pulse of any width gives a full reset of its domain, so drive both pins glitch-free from the SoC's reset controller.
+Inside the block each pin reaches its synchronizer within one core period, and no hold check applies to it.
+
+.. list-table:: Reset of one domain
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Reset
+     - While it is asserted
+     - After it is released
+   * - ``rst_n`` alone
+     - Every TU in flight is dropped, and ``coef_ready`` and ``resid_valid`` are 0 from the assertion. ``STATUS.CORE_RESET`` reads 1 within 3 ``clk`` cycles. Core registers and tables answer SLVERR, while ``ID``, ``STATUS`` and ``SCRATCH`` answer as usual. The tables keep their contents, and ``axi_phase`` keeps running.
+     - ``coef_ready`` rises within 16 ``clk`` cycles, and a beat offered in that cycle is taken.
+   * - ``s_axi_aresetn`` alone
+     - The AXI transfer in flight is dropped with no response, and every AXI valid and ready output is 0 from the assertion. ``SCRATCH`` and the table word buffer are cleared. TUs keep flowing, and ``axi_phase`` keeps running.
+     - The AXI port takes a transfer within 8 AXI cycles.
+   * - both
+     - ``clk_axi`` stops and ``axi_phase`` is 0.
+     - The divider restarts in a new phase.
 
 After power-up:
 
 #. Start ``clk`` with both resets asserted.
 #. Release both resets, in either order.
 #. Wait for ``axi_phase`` to toggle and align the fabric to it.
-#. The AXI port takes a transfer no later than 8 AXI cycles after ``s_axi_aresetn`` rises, and ``coef_ready`` rises no later than 16 ``clk`` cycles after ``rst_n`` rises.
+#. Wait until ``STATUS.CORE_RESET`` reads 0 before the first table access.
 
-A core reset alone drops every TU in flight and holds ``coef_ready`` and ``resid_valid`` at 0 from its assertion, and the tables keep their contents.
-An AXI reset alone drops the AXI transfer in flight without a response and holds every AXI valid and ready output at 0, while TUs keep flowing.
-The interface gives the full behaviour of each.
+The *Azuma-IQIT interface* (section *Resets*) gives the full behaviour.
 
-Ports and pins
---------------
+Port budgets
+------------
 
-Port budgets count from the mean clock arrival at the block's port registers.
-Each port has a register next to its pin, so the SoC sees the budget at the pin.
-Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF load.
+The budgets below are what the logic outside the block may use, counted from the mean clock arrival at the block's port registers.
+Every port has a register next to its pin.
+Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF load, with 20 ps of setup and 10 ps of hold uncertainty and 5% OCV.
+A minimum of 0 ps means that the hold check counts no delay outside the block.
 
-.. list-table::
+.. list-table:: Port budgets by interface and mode (ps, maximum and minimum)
    :header-rows: 1
-   :widths: 12 44 14 30
+   :widths: 16 36 14 14 10 10
 
-   * - Side
+   * - Interface
      - Ports
+     - Input delay
+     - Output delay
      - Clock
-     - Budget outside the block
-   * - west
-     - ``coef_`` (valid, ready, data, first, last, desc)
+     - Mode
+   * - Coefficients
+     - ``coef_valid``, ``coef_data``, ``coef_first``, ``coef_last``, ``coef_desc`` in, ``coef_ready`` out
+     - 285, 0
+     - 320, 0
      - ``clk``
-     - 285 ps input, 320 ps output
-   * - east
-     - ``resid_`` (valid, ready, data, first, last)
+     - ``func``
+   * - Residuals
+     - ``resid_ready`` in, ``resid_valid``, ``resid_data``, ``resid_first``, ``resid_last`` out
+     - 285, 0
+     - 320, 0
      - ``clk``
-     - 285 ps input, 320 ps output
-   * - north
-     - ``s_axi_`` (AXI4-Lite, 32-bit data, 16-bit address)
+     - ``func``
+   * - AXI phase
+     - ``axi_phase``
+     -
+     - 320, 0
+     - ``clk``
+     - ``func``
+   * - AXI4-Lite
+     - every ``s_axi_`` port but ``s_axi_aresetn``
+     - 785, 0
+     - 785, 0
      - ``clk_axi``
-     - 785 ps each way
-   * - north
-     - ``clk``, ``rst_n``, ``s_axi_aresetn``, ``axi_phase``
+     - ``func``
+   * - Scan
+     - ``scan_in`` in, ``scan_out`` out
+     - 285, 0
+     - 320, 0
      - ``clk``
-     - ``axi_phase`` 320 ps output
-   * - south
-     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``
+     - ``func``
+   * - Test
+     - ``test_mode``, ``scan_en``
+     - held at 0
+     -
+     -
+     - ``func``
+   * - Resets
+     - ``rst_n``, ``s_axi_aresetn``
+     - asynchronous
+     -
+     - ``clk``, ``clk_axi``
+     - both
+   * - Every data input
+     - streams, AXI4-Lite, ``scan_in``, ``scan_en``
+     - 2,000, 0
+     -
      - ``clk``
-     - 2.0 ns each way in ``shift``
+     - ``shift``
+   * - Every output
+     - streams, AXI4-Lite, ``axi_phase``, ``scan_out``
+     -
+     - 2,000, 0
+     - ``clk``
+     - ``shift``
+   * - Test
+     - ``test_mode``
+     - held at 1
+     -
+     -
+     - ``shift``
 
-The 285 ps and 320 ps budgets assume the entropy decoder and reconstruction sit next to the west and east edges.
+The 285 ps and 320 ps budgets assume that the entropy decoder and reconstruction sit against the west and east edges.
 The 785 ps AXI budgets allow a route across the fabric.
-
-Power
------
-
-The block's grid has straps on M7 and M9 (north to south) and M8 (east to west), and signals use only M1 to M7; M8 and M9 carry only the grid.
-The M9 straps are 1.944 um wide on a pitch of 6.48 um for each rail.
-The SoC's bumps land on the block's M9 straps, 16 um pads on a 50 um pitch for each rail.
-The block's IR drop is analysed with each bump fed at every M9 strap of its rail whose centre line lies under its pad, 21 bumps on VDD and 24 on VSS.
-If the SoC places bumps differently, the block's IR drop must be checked again.
-
-The block's share of static IR drop is 2.5% of the supply on each rail, counted from the bump feed points.
-The package and bump drop of the SoC come on top of it.
-The macro powers in the block's analysis are estimates (0.5 mW for each 64x64, 1.0 mW for each 64x256 and 1.2 mW for each 256x128 macro).
 
 Scan
 ----
 
-The block has 16 scan chains, balanced to within one flop, about 940 flops each, stitched after placement.
-The chain order is in the hand-off netlist.
+The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched after placement.
+The stitch cuts the core into 16 stripes from west to east that hold equal numbers of scan flops, so no two chains differ by more than one flop.
+Each chain runs north through the west half of its stripe and back south through its east half, so both of its ends lie near the south edge.
+Run r13 had 16 chains of 1,288 or 1,289 flops, and its scan flush passed a pattern through every one of them.
+The length and flop order of each chain come from the build's chain list (``build/iqit/place/scan_chains.txt``), and the netlist holds the same order.
+The release run gives the lengths of the views you receive.
+
 Hold ``test_mode`` at 1 for the whole scan test, and ``scan_en`` at 1 while shifting and 0 for capture.
-``test_mode`` opens every clock gate and clocks the AXI domain from ``clk``, so all chains shift on ``clk`` at up to 200 MHz.
+``test_mode`` opens every clock gate and clocks the AXI domain from ``clk``, so all chains shift on ``clk`` at up to 200 MHz, and a load of 1,289 bits takes about 6.4 us.
 In ``test_mode`` the reset synchronizers are bypassed and ``rst_n`` clears both domains, so hold ``rst_n`` high while shifting and use it as the reset of the scan test.
 The reset synchronizers, the clock divider and the asynchronously cleared handshake flops are not on the chains.
 
 Loading the tables
 ------------------
 
-The SRAM tables are undefined after power-up, and software must load every table it uses before the first TU.
+The SRAM tables are undefined after power-up, so software must load every table it uses before the first TU.
 Load them while no TU is in flight (``STATUS.BUSY`` at 0), because a TU that runs during a write to its table gets undefined residuals.
+The addresses, the word layout and the order of lane writes are given in the *Azuma-IQIT interface*, section *AXI4-Lite registers and tables*.
+In short, you write the lanes of each word in order, and the write to the last lane answers once the word is in the RAM.
+Both passes take the same DCT-II, DST-VII and DCT-VIII matrices.
+A full load is about 1,500 writes for each pass, 2,048 for the LFNST kernels and 500 for the scaling lists.
+A core reset alone keeps the tables, and an AXI reset alone clears the word buffer, so a word that was being written must then be written again from lane 0.
 
-#. Release both resets and wait until ``STATUS.CORE_RESET`` reads 0.
-#. Check that ``ID`` reads 0x4951_0100.
-#. For each word of a table, write its lanes in order, 0 to 7 (0 to 3 for LFNST), each a 32-bit aligned write.
-   The write to the last lane answers only once the word is in the RAM.
-#. Load the DCT-II, DST-VII and DCT-VIII matrices into both passes, with the same contents.
-#. Load both LFNST RAMs, and the scaling lists if any TU uses them.
-#. Optionally read words back, which returns the RAM's contents.
+What rests on estimates
+-----------------------
 
-A full load is about 1,500 writes for each pass, 2,048 for LFNST and 500 for the scaling lists.
-A core reset alone keeps the tables, so they need no reload after it.
-An AXI reset alone clears the word buffer, so a word that was being written must be written again from lane 0.
+The kit's SRAM macros have a typical-only Liberty model and no layout.
+The block is timed with that model at every corner, and the constraints derate the macros' own delays by 10% both ways.
+The Liberty views were written with the same model, so every figure that runs through a macro or its clock pin is an estimate, in the block's own sign-off as much as in the views.
+The GDS refers to the macros by name only, so the SoC's merge must supply their layout.
+
+The macros' power in the IR-drop check is their Liberty power with the requirements' estimates added (0.5 mW for each 64x64, 1.0 mW for each 64x256 and 1.2 mW for each 256x128 macro).
+Of the 233 mW that the check counted in the sustained workload, 193 mW is in the macros (run r13), so the drop figures are estimates as well.
+
+Sign-off status
+---------------
+
+Run r13 signed off commit ``676625c``.
+It was a full build from a clean clone to GDS, and the whole sign-off run ended in SIGNOFF PASS with an empty pending list.
+Run r14 then judged the clock targets on the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 32 22
+
+   * - Check
+     - Limit
+     - Result
+     - Run
+   * - Setup at SS, both modes
+     - 0 ps
+     - +14.5 ps
+     - r13
+   * - Hold at FF, both modes
+     - 0 ps
+     - +10.5 ps
+     - r13
+   * - Static IR drop
+     - 2.5% per rail
+     - 1.93% ``VDD``, 2.32% ``VSS``
+     - r13
+   * - DRC
+     - no judged marker
+     - none, on two draws of 128 of the 640 windows
+     - r13
+   * - ``clk`` skew at SS
+     - 60 ps
+     - 50.8 ps
+     - r14 on the r13 layout
+   * - ``clk`` insertion at SS
+     - 380 ps
+     - 354.9 ps
+     - r14 on the r13 layout
+   * - ``clk_axi`` insertion at SS
+     - 450 ps
+     - 312.6 ps
+     - r14 on the r13 layout
+   * - Scan flush
+     - every chain
+     - pass, 16 chains
+     - r13
+   * - Equivalence
+     - proof
+     - synthesized netlist equal to the RTL, layout netlist equal to the synthesized one
+     - r13
+   * - Views read back in a top
+     - every timed port
+     - not yet run
+     - release run
+
+The views you receive come from the release run, and its record replaces these figures.
+Since run r13 the RTL stopped carrying 802 register bits that nothing read (a change after freeze, for a design review finding), the outline shrank to the one above, clock buffers moved next to rail stacks and the bump plan followed the new outline.
+Run r16 built the present RTL, 94,834 cells after synthesis with 20,628 flops, and laid it out on the new outline.
+A proof of its layout netlist straight against the RTL stayed undecided, so the layout netlist is proved against the synthesized netlist and that one against the RTL.
+
+These were not run:
+
+- dynamic IR drop, since the check is static,
+- DRC over the whole die of the full layout, since the sign-off deck judged 128 of the 640 windows in each draw (the grid alone was checked over the whole die),
+- DRC and LVS inside the macros, which have no layout,
+- a full proof in the sign-off's own RTL comparison, which rests 1,144 of its 68,769 compare points on random simulation (run r13).
 
 Outside the block
 -----------------
