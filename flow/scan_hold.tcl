@@ -1,9 +1,10 @@
 # Scan hops between clock domains
 
 # In shift mode the test mux hands clk to the AXI domain through a tree of its own, which reaches
-# the AXI flops up to 25 ps after the core flops at FF, while the functional constraints never time
-# a hop from one domain into the other at one clock. Each scan hop that crosses between the domains
-# therefore gets a delay cell in front of its scan input.
+# the AXI flops up to 50 ps after the earliest gated core branch at FF, while the functional
+# constraints never time a hop from one domain into the other at one clock. Each scan hop that
+# crosses between the domains therefore gets a delay cell in front of its scan input, and a hop into
+# the AXI domain gets two, since one (about 17 ps at FF) left hold 5.5 ps short in run r16.
 
 set scan_hold_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
 
@@ -30,7 +31,7 @@ proc domain_flops {net} {
   return $flops
 }
 
-# Flop that drives a net, through buffers and delay cells, or NULL
+# Flop that drives a net, through buffers, delay cells and the inverter pairs of timing repair, or NULL
 proc driving_flop {net} {
   for {set depth 0} {$depth < 8} {incr depth} {
     set driver NULL
@@ -44,7 +45,7 @@ proc driving_flop {net} {
     if {[$master isSequential]} {
       return $driver
     }
-    if {![regexp {^(BUF|HB)} [$master getName]]} break
+    if {![regexp {^(BUF|HB|INV)} [$master getName]]} break
     set net [[$driver findITerm A] getNet]
   }
   return NULL
@@ -61,24 +62,29 @@ if {![dict size $axi_flops]} {
   error "scan_hold: no flops below the test clock mux"
 }
 
-# Put a delay cell in front of each scan input whose chain comes from the other domain
+# Put delay cells in front of each scan input whose chain comes from the other domain
 set scan_hold_count 0
+set scan_hold_hops 0
 foreach inst [$block getInsts] {
   set input [$inst findITerm SI]
   if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
   set source [driving_flop [$input getNet]]
   if {$source eq "NULL"} continue
-  if {[dict exists $axi_flops $inst] == [dict exists $axi_flops $source]} continue
-  set feed [$input getNet]
-  set cell [odb::dbInst_create $block $scan_hold_master "scanhold_$scan_hold_count"]
-  set output [odb::dbNet_create $block "scanhold_net_$scan_hold_count"]
-  incr scan_hold_count
-  $input disconnect
-  [$cell findITerm A] connect $feed
-  [$cell findITerm Y] connect $output
-  $input connect $output
+  set into_axi [dict exists $axi_flops $inst]
+  if {$into_axi == [dict exists $axi_flops $source]} continue
+  incr scan_hold_hops
   lassign [$inst getLocation] x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
+  for {set stage 0} {$stage < 1 + $into_axi} {incr stage} {
+    set feed [$input getNet]
+    set cell [odb::dbInst_create $block $scan_hold_master "scanhold_$scan_hold_count"]
+    set output [odb::dbNet_create $block "scanhold_net_$scan_hold_count"]
+    incr scan_hold_count
+    $input disconnect
+    [$cell findITerm A] connect $feed
+    [$cell findITerm Y] connect $output
+    $input connect $output
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
 }
-puts "scan_hold: [dict size $axi_flops] AXI-domain flops, $scan_hold_count scan hops between domains delayed"
+puts "scan_hold: [dict size $axi_flops] AXI-domain flops, $scan_hold_hops scan hops between domains delayed by $scan_hold_count cells"
