@@ -3,6 +3,7 @@ Azuma-IQIT design review
 
 The plan was reviewed for faults before design work, and its specification again once written.
 Findings R1 to R10 concern operation, limits and mode changes, B1 to B5 the budgets, and C1 to C6 come from the second review.
+D1 to D9 come from a review of the design that run r13 signed off, and D10 from the sign-off run that followed it.
 Each row gives the failing case, its severity, the fix made to the plan or specification, and the test or run that covers it.
 A cover marked "not yet run" has no result yet.
 
@@ -120,3 +121,53 @@ A cover marked "not yet run" has no result yet.
      - medium
      - ``axi_phase`` follows the divider, is not reset by the core reset, and is 0 only while both resets hold the divider.
      - bench run ``core_reset``, ``axi_phase`` keeps running
+   * - D1
+     - Synthesis keeps 802 register bits by name that nothing reads (unused TU fields carried down the pipeline, flags and indices of the passes, the upper half of the LFNST table read port, AXI address bits 1:0). The floorplan stage then removes 2,556 instances, so not every synthesized cell serves the function, and the layout netlist can only be proved against the synthesized one.
+     - medium
+     - Each unit carries only the TU fields and flags that it reads (an RTL change after freeze for this finding). Synthesis gives 94,834 cells and 20,628 registers, against 98,792 and 21,439.
+     - run r16: the floorplan stage removes no unused instance, and bench, coverage and mutants pass. The layout netlist is proved against the synthesized one, because a proof straight against the RTL stayed undecided after 805 s.
+   * - D2
+     - The LFNST's total register loads whenever the sum stage moves. A mutant that loads it in every cycle survives, because no test makes the LFNST hold a total.
+     - low
+     - The specification (*Inverse LFNST*) shows that no port sequence reaches such a hold, and an assertion in ``iqit_lfnst`` stops the simulation if a total is ever held. The mutant is listed as equivalent.
+     - every bench run on the RTL; the assertion fired in every run of a copy whose tile stalled the LFNST output
+   * - D3
+     - With the reorder's read enables stuck at 1, every reorder macro is read in every cycle with no change at the ports, and the mutant survives. The idle power figure assumes that no macro is enabled while idle.
+     - medium
+     - The specification (*Macro enables*) states when each kind of macro may be enabled, and the macro models report every enable that breaks it.
+     - every bench run; the core_reset run catches the mutant (``ren_in`` high in core reset)
+   * - D4
+     - The clock report prints skew and insertion but fails on nothing, and the sign-off command does not measure these clock targets.
+     - medium
+     - The clock report judges skew (60 ps) and insertion (380 ps, 450 ps for ``clk_axi``) and fails on a miss or a figure it cannot measure. ``make own-checks`` runs it.
+     - run r14 (fails with a skew bound of 45 ps); run r16 passes with 47.4 ps of skew, 350.4 ps of ``clk`` insertion and 286.8 ps of ``clk_axi`` insertion
+   * - D5
+     - CI took 87 minutes, against an aim of about 30, because the checks on the sources and the flow ran one after another.
+     - low
+     - ``.ci/run`` starts bench, coverage, mutants and the flow side by side, each in its own sign-off folder. The checks on the sources keep one job each while the "Text file busy" failure stands.
+     - CI on a clean clone, whose time the README records
+   * - D6
+     - The specification planned about 80,000 standard cells, where synthesis at 16 lanes gives about 99,000.
+     - low
+     - The specification gives the measured count and why 8 and 12 lanes fall behind the sustained workload on large TUs.
+     - synthesis in run r16, 94,834 cells
+   * - D7
+     - Two cell scripts fixed the platform folder in the code, where the netlist script took it from the environment.
+     - low
+     - Every script takes ``PLATFORM_DIR`` from the environment, with the installed folder as the default.
+     - own checks of run r16
+   * - D8
+     - The README picture was a routed view in which macros and units cannot be told apart.
+     - low
+     - ``make picture`` draws the die with the macros labelled by unit, the standard cells coloured by unit and the pins, without signal wiring, beside a routed view.
+     - picture of run r16
+   * - D9
+     - Static IR drop on ``VSS`` was 2.32% against 2.5% (1.3 mV of margin), at a third-level clock buffer at the end of a rail stub that a macro cuts short. Such a stub is fed from one side only, and a clock buffer draws about ten times a flop.
+     - medium
+     - The clock tree stage moves every clock buffer on a rail stub to within 1.62 um of the stub's last via stack, the worst distance inside a row.
+     - run r16 sign-off ir check: 1.38% on ``VSS`` (9.7 mV) and 1.70% on ``VDD`` (11.9 mV), against 2.32% and 1.93% in run r13
+   * - D10
+     - In shift mode, scan hops from core-domain flops into the AXI domain missed hold by up to 5.5 ps at FF and 2.3 ps at TT (run r16). The AXI flops get ``clk`` through the test mux, up to 47 ps after the earliest gated core branch at FF, and one delay cell a hop was too little. 47 hops whose chain runs through the inverter pairs of timing repair got no delay cell at all.
+     - high
+     - A hop into the AXI domain gets two delay cells, and the search for a hop's driving flop follows inverters as well as buffers.
+     - sign-off slack check on the rebuilt layout, and the release run

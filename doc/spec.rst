@@ -651,7 +651,8 @@ Utilization is the area of standard cells (taps, scan, clock and repair buffers 
 At 63%, (21,192 + 15,600) / 0.63 = 58,400 um2, or 306 x 191 um at 1.6:1.
 The first outline is 311 x 195 um (60,645 um2), which puts the estimate at 60.7% and leaves room for cells up to 17,000 um2 (31% over synthesis) before 63%.
 The outline is set at RTL freeze from the cell area of the first routed pass.
-The first routed passes (runs r04 and r07) needed about 17,700 um2 of cells after the tree, hold and repair buffers, so the core is now 314.06 x 196.56 um (61,731 um2), which lands at 62.7% on the final layout of run r11.
+The first routed passes (runs r04 and r07) needed about 17,700 um2 of cells after the tree, hold and repair buffers, so the core was 314.06 x 196.56 um (61,731 um2) through run r13, at 62.7% on its final layout.
+Since the RTL change for finding D1 the core is sized from run r13's routed cell area (17,513 um2), which gives 313.42 x 196.02 um (61,436 um2) and 63.1% on the final layout of run r16 (see `RTL freeze`_).
 
 Macros stand in columns in unit order, from west to east: scaling list, tile, LFNST kernels, pass-1 matrices, transpose, pass-2 matrices, reorder.
 Every macro has its pins on M4 along its west edge.
@@ -723,7 +724,7 @@ Macros are placed by script from queries of the netlist, by unit and macro name.
      - 34
 
 ``clk`` is at the middle of the north edge.
-Pins on the west and east edges are on M4 and M6, and on the north and south edges on M5 and M7.
+Pins on the west and east edges are on M4, and on the north and south edges on M5.
 
 Power grid
 ----------
@@ -811,7 +812,8 @@ Scan
 ----
 
 Scan replaces every flop except the reset synchronizers, the two release flops, the divider and the asynchronously cleared handshake flops (``coef_ready``, ``resid_valid`` and the AXI valid and ready outputs).
-The chains are stitched by placement into 16 chains balanced to within one flop, about 940 flops each, so a load takes about 4.7 us at 200 MHz.
+The chains are stitched by placement into 16 chains balanced to within one flop, 1,288 or 1,289 flops each (20,612 in all, run r16), so a load takes about 6.4 us at 200 MHz.
+In shift mode the AXI flops get ``clk`` through the test mux, up to 50 ps after the earliest gated core branch at FF, so a scan hop from the core domain into the AXI domain has two delay cells in front of its scan input, and a hop the other way has one.
 ``test_mode`` is held at 1 for the whole test.
 It opens every clock gate and passes ``clk`` to the AXI domain.
 ``scan_en`` is 1 while shifting.
@@ -844,4 +846,10 @@ RTL freeze
 
 The RTL is frozen at commit ``033b74c``, which holds ``rtl/`` as every later run builds it.
 After freeze, an RTL change needs a reason from a report, a review finding or a failing test, and its commit message names that reason.
-The outline is fixed at freeze at 314.06 x 196.56 um of core, set from the cell area of the routed passes.
+Two changes were made after freeze, each for a finding of the *Azuma-IQIT design review*.
+For finding D1 the units carry only the TU fields and flags that they read, which removes 802 register bits that nothing read (commit ``3893b30``).
+For finding D2 the LFNST holds an assertion that changes no logic, and synthesis gives the same netlist with it.
+
+The outline is fixed at freeze as a goal on die area of 62,050 to 63,050 um2.
+That is 63% utilization, within 62.5% to 63.5%, of the 38,711 um2 of standard cells (taps included) and macros measured at freeze, at 1.6:1 with the 1.08 um die margin.
+The floorplan sizes the core from the cell area of the last routed pass, 17,513 um2 in run r13, which gives a core of 313.42 x 196.02 um and a die of 62,541 um2.

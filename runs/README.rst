@@ -4,7 +4,7 @@ Runs
 Each run that decided something has a record beside this table.
 Runs r01 to r09 were made in a working history that was not kept: the commit names in their records are of that history, and the files as they stood after run r09 make up the first commits of this repository.
 Run r10 repeats the full flow at a commit of this repository.
-``signoff.csv`` is written by the sign-off command's ``--record`` in a whole run (now run r13), and later whole runs are compared with it.
+``signoff.csv`` is written by the sign-off command's ``--record`` in a whole run that passes (now run r13), and later whole runs are compared with it.
 Figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, with ideal clocks before the clock tree.
 
 .. list-table::
@@ -118,3 +118,30 @@ Figures are at the slow corner (SS) for setup and the fast corner (FF) for hold,
      - 0
      - 0 judged markers
      - 62.7%
+   * - r14
+     - ``d881470``
+     - clock check on the layout of r13
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r15
+     - ``3795f81``
+     - views and the integrator's check on a build in the working tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r16
+     - ``466dce3``
+     - ``make signoff`` on a clean clone, SIGNOFF FAIL on hold in shift mode
+     - +13.8 (sign-off)
+     - 0
+     - -5.5 (sign-off, shift at FF)
+     - 0
+     - 0 judged markers
+     - 63.1%
