@@ -286,6 +286,10 @@ $(REPAIR_DIR)/$(DESIGN).odb: $(DESIGN_DIR)/stamps/repair.inputs
 
 repair: $(REPAIR_DIR)/$(DESIGN).odb
 
+# Each stage writes its SDC beside its database, so that parallel make knows where the SDC comes from
+$(foreach stage_dir,$(FLOOR_DIR) $(PLACE_DIR) $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) $(REPAIR_DIR),\
+  $(eval $(stage_dir)/$(DESIGN).sdc: $(stage_dir)/$(DESIGN).odb ;))
+
 # Antennas, filler cells, final database, DEF, netlist, SPEF and the GDS with the macros merged
 FINAL_DIR := $(DESIGN_DIR)/final
 $(eval $(call content_stamp,final,$(REPAIR_DIR)/$(DESIGN).odb $(REPAIR_DIR)/$(DESIGN).sdc flow/config.mk flow/antenna.tcl \
