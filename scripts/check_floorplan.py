@@ -27,12 +27,27 @@ USERS_DECISIVE = 0.7
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, misses=None):
         self.failures = 0
+        self.misses = misses or {}
+        self.seen = set()
 
     def check(self, name, passed, detail):
+        self.seen.add(name)
+        if name in self.misses:
+            if passed:
+                print(f"FAIL  {name}: listed as a miss, but passes now ({detail}); take it off the list", flush=True)
+                self.failures += 1
+            else:
+                print(f"MISS  {name}: {detail} (listed: {self.misses[name]})", flush=True)
+            return
         print(f"{'pass' if passed else 'FAIL'}  {name}: {detail}", flush=True)
         if not passed:
+            self.failures += 1
+
+    def unseen_misses(self):
+        for name in sorted(set(self.misses) - self.seen):
+            print(f"FAIL  {name}: listed as a miss, but no check has this name", flush=True)
             self.failures += 1
 
     def note(self, text):
@@ -487,9 +502,25 @@ def main():
     platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
     parser.add_argument("--lef-dir", default=os.path.join(platform, "lef"))
     parser.add_argument("--stage", choices=("placed", "routed"), default="placed")
+    parser.add_argument("--misses", help="file of known misses, a check name and its reason on each line, split by a tab")
     args = parser.parse_args()
 
-    report = Report()
+    # known misses, which are reported but do not fail the run
+    misses = {}
+    if args.misses:
+        if not os.path.isfile(args.misses):
+            print(f"FAIL  input: {args.misses} is missing")
+            return 1
+        with open(args.misses) as handle:
+            for number, line in enumerate(handle, 1):
+                if not line.strip() or line.startswith("#"):
+                    continue
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 2 or not fields[0].strip() or not fields[1].strip():
+                    print(f"FAIL  input: {args.misses} line {number} is not a check name and a reason split by a tab")
+                    return 1
+                misses[fields[0].strip()] = fields[1].strip()
+    report = Report(misses)
     for path in (args.def_file, args.config, args.lef_dir):
         if not os.path.exists(path):
             print(f"FAIL  input: {path} is missing")
@@ -507,8 +538,9 @@ def main():
     check_pins(report, layout)
     check_scan(report, layout, settings)
     check_grid(report, layout, masters)
+    report.unseen_misses()
 
-    print(f"floorplan check: {report.failures} failed", flush=True)
+    print(f"floorplan check: {report.failures} failed, {len(misses)} listed misses", flush=True)
     return 1 if report.failures else 0
 
 
