@@ -135,7 +135,7 @@ place: $(PLACE_DIR)/$(DESIGN).odb
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DIR)/$(DESIGN).odb
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --def $(PLACE_DIR)/$(DESIGN).def \
-	  --config flow/config.mk
+	  --config flow/config.mk --misses flow/floorplan_misses.tsv
 
 # Time a stage from the date its folder's start file was written
 define stage_start
