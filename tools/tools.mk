@@ -82,7 +82,10 @@ ORFS_WORK := $(DESIGN_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 ORFS_LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
 FLOW_SDC ?= constraints/iqit_flow.sdc
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One job: a stage names several of the flow's targets in order (the final stage's filler cells, then
+# the copy of their database), and under a parallel make, as in CI's flow branch, the flow's make
+# would otherwise start the copy before the filler cells were written.
+ORFS := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) SKIP_REPORT_METRICS=1 \
