@@ -3,7 +3,7 @@ Azuma-IQIT design review
 
 The plan was reviewed for faults before design work, and its specification again once written.
 Findings R1 to R10 concern operation, limits and mode changes, B1 to B5 the budgets, and C1 to C6 come from the second review.
-D1 to D9 come from a review of the design that run r13 signed off, and D10 from the sign-off run that followed it.
+D1 to D9 come from a review of the design that run r13 signed off, D10 from the sign-off run that followed it, and D11 from CI on the release.
 Each row gives the failing case, its severity, the fix made to the plan or specification, and the test or run that covers it.
 A cover marked "not yet run" has no result yet.
 
@@ -170,4 +170,9 @@ A cover marked "not yet run" has no result yet.
      - In shift mode, scan hops from core-domain flops into the AXI domain missed hold by up to 5.5 ps at FF and 2.3 ps at TT (run r16). The AXI flops get ``clk`` through the test mux, up to 47 ps after the earliest gated core branch at FF, and one delay cell a hop was too little. 47 hops whose chain runs through the inverter pairs of timing repair got no delay cell at all.
      - high
      - A hop into the AXI domain gets two delay cells, and the search for a hop's driving flop follows inverters as well as buffers.
-     - sign-off slack check on the rebuilt layout, and the release run
+     - sign-off slack check on the rebuilt layout, and release run r19 (hold in ``shift`` +4.9 ps at FF, +17.9 ps at TT)
+   * - D11
+     - The floorplan check on the placed design finds two macros of the second transpose column facing west while 75% of their users lie east (830 of 1,110 user pins at ``g_macro[4]``, 832 of 1,101 at ``g_macro[5]``), against the rule that a column's pin edge faces its users.
+     - medium
+     - Not fixed. Mirroring the column or changing the column order is a new floorplan and needs a whole run; until then the check lists it as a known miss.
+     - floorplan check in CI, which reports it as MISS with its figure (runs r16 to r19 have the same placement of these macros)

@@ -60,8 +60,8 @@ Placing the block
 
 The outline is 315.58 x 198.18 um (62,541 um2), and the core sits 1.08 um inside it on every side (313.42 x 196.02 um).
 The floorplan sizes the core from the standard-cell area of run r13's routed design (17,513 um2) and the 21,192 um2 of macros at 63% utilization and 1.6:1.
-Run r16 was laid out on this outline, and run r13 was laid out on a core of 314.06 x 196.56 um.
-The LEF of the release run is the reference.
+Runs r16 to r19 were laid out on this outline, and run r13 on a core of 314.06 x 196.56 um.
+The LEF of run r19, the release run, is the reference.
 
 Place the block unrotated, with the pipe running west to east, so that the streams face their neighbours and the M9 straps run north to south under your bumps.
 
@@ -138,18 +138,18 @@ The limit is 2.5% of the supply on each rail (17.5 mV of 0.70 V at the typical c
 It is the block's share only.
 The drops of the levels add, so the SoC's budget must hold the package, the bumps and any grid of yours on top of these 2.5%.
 The worst ``VSS`` point of run r13, 1.3 mV under the limit, was a clock buffer at the end of a rail stub.
-The flow now moves such buffers next to a rail stack, and the release run gives the new figure.
+The flow now moves such buffers next to a rail stack, and run r19 drops 1.70% on ``VDD`` (11.9 mV at a macro clock buffer) and 1.38% on ``VSS`` (9.67 mV at a flop).
 
 Clocks
 ------
 
 ``clk`` is the only clock input, 1.4 GHz (714 ps) in functional mode and 200 MHz (5 ns) in shift.
 Balance your tree to the block's insertion at the ``clk`` pin, which is the mean clock arrival over the core domain's flops and SRAM clock pins.
-It is 338.1 ps at SS with 5% OCV, with arrivals from 304.1 to 354.9 ps (run r14's clock check on the layout of run r13).
+It is 334.5 ps at SS with 5% OCV, with arrivals from 303.0 to 350.5 ps (run r19's clock check).
 The port budgets count from that mean arrival, so with your tree balanced to it they apply at the pins.
 
 The block divides ``clk`` by two for its AXI domain (``clk_axi``, 700 MHz), which has no port.
-Its flops see ``clk_axi`` from 302.5 to 312.6 ps after the ``clk`` pin (same run).
+Its flops see ``clk_axi`` from 282.9 to 286.7 ps after the ``clk`` pin (same run).
 Because ``clk_axi`` has no port, the Liberty views give the AXI ports' arcs against ``clk``.
 Time them in your top against ``clk`` over two cycles (a multicycle path of 2 for setup and 1 for hold).
 
@@ -284,9 +284,8 @@ Scan
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched after placement.
 The stitch cuts the core into 16 stripes from west to east that hold equal numbers of scan flops, so no two chains differ by more than one flop.
 Each chain runs north through the west half of its stripe and back south through its east half, so both of its ends lie near the south edge.
-Run r13 had 16 chains of 1,288 or 1,289 flops, and its scan flush passed a pattern through every one of them.
+Run r19 has 16 chains, four of 1,289 flops and twelve of 1,288 (20,612 in all), and its scan flush passed a pattern through every one of them.
 The length and flop order of each chain come from the build's chain list (``build/iqit/place/scan_chains.txt``), and the netlist holds the same order.
-The release run gives the lengths of the views you receive.
 
 Hold ``test_mode`` at 1 for the whole scan test, and ``scan_en`` at 1 while shifting and 0 for capture.
 ``test_mode`` opens every clock gate and clocks the AXI domain from ``clk``, so all chains shift on ``clk`` at up to 200 MHz, and a load of 1,289 bits takes about 6.4 us.
@@ -313,14 +312,14 @@ The Liberty views were written with the same model, so every figure that runs th
 The GDS refers to the macros by name only, so the SoC's merge must supply their layout.
 
 The macros' power in the IR-drop check is their Liberty power with the requirements' estimates added (0.5 mW for each 64x64, 1.0 mW for each 64x256 and 1.2 mW for each 256x128 macro).
-Of the 233 mW that the check counted in the sustained workload, 193 mW is in the macros (run r13), so the drop figures are estimates as well.
+Of the 233.7 mW that the check counted in the sustained workload, 193.2 mW is in the macros (run r19), so the drop figures are estimates as well.
 
 Sign-off status
 ---------------
 
-Run r13 signed off commit ``676625c``.
-It was a full build from a clean clone to GDS, and the whole sign-off run ended in SIGNOFF PASS with an empty pending list.
-Run r14 then judged the clock targets on the same layout.
+Release 1.0 is commit ``838c1d8``, signed off by run r19.
+Run r19 built it from a clean clone to GDS and the views, and the whole sign-off run ended in SIGNOFF PASS with an empty pending list.
+The views you receive come from that run.
 
 .. list-table::
    :header-rows: 1
@@ -332,56 +331,54 @@ Run r14 then judged the clock targets on the same layout.
      - Run
    * - Setup at SS, both modes
      - 0 ps
-     - +14.5 ps
-     - r13
-   * - Hold at FF, both modes
+     - +13.8 ps (``func``; ``shift`` +102.1 ps)
+     - r19
+   * - Hold at TT and FF, both modes
      - 0 ps
-     - +10.5 ps
-     - r13
+     - +4.9 ps (``shift`` at FF; ``func`` +9.9 ps at FF)
+     - r19
    * - Static IR drop
      - 2.5% per rail
-     - 1.93% ``VDD``, 2.32% ``VSS``
-     - r13
+     - 1.70% ``VDD``, 1.38% ``VSS``
+     - r19
    * - DRC
      - no judged marker
-     - none, on two draws of 128 of the 640 windows
-     - r13
+     - none judged, 258 rules on a draw of 128 of the 640 windows
+     - r19
    * - ``clk`` skew at SS
      - 60 ps
-     - 50.8 ps
-     - r14 on the r13 layout
+     - 47.4 ps
+     - r19 clock check
    * - ``clk`` insertion at SS
      - 380 ps
-     - 354.9 ps
-     - r14 on the r13 layout
+     - 350.5 ps
+     - r19 clock check
    * - ``clk_axi`` insertion at SS
      - 450 ps
-     - 312.6 ps
-     - r14 on the r13 layout
+     - 286.7 ps
+     - r19 clock check
    * - Scan flush
      - every chain
-     - pass, 16 chains
-     - r13
+     - pass, 16 chains of 1,288 or 1,289 flops
+     - r19
    * - Equivalence
      - proof
      - synthesized netlist equal to the RTL, layout netlist equal to the synthesized one
-     - r13
+     - r19
    * - Views read back in a top
      - every timed port
-     - not yet run
-     - release run
+     - pass at the slow and fast corners
+     - r19
 
-The views you receive come from the release run, and its record replaces these figures.
-Since run r13 the RTL stopped carrying 802 register bits that nothing read (a change after freeze, for a design review finding), the outline shrank to the one above, clock buffers moved next to rail stacks and the bump plan followed the new outline.
-Run r16 built the present RTL, 94,834 cells after synthesis with 20,628 flops, and laid it out on the new outline.
-A proof of its layout netlist straight against the RTL stayed undecided, so the layout netlist is proved against the synthesized netlist and that one against the RTL.
+A proof of the layout netlist straight against the RTL stayed undecided (run r16 layout), so the layout netlist is proved against the synthesized netlist and that one against the RTL.
 
 These were not run:
 
 - dynamic IR drop, since the check is static,
-- DRC over the whole die of the full layout, since the sign-off deck judged 128 of the 640 windows in each draw (the grid alone was checked over the whole die),
+- DRC over the whole die of the full layout, since the sign-off deck judges a draw of 128 of the die's 640 windows (the grid alone was checked over the whole die in run r13),
 - DRC and LVS inside the macros, which have no layout,
-- a full proof in the sign-off's own RTL comparison, which rests 1,144 of its 68,769 compare points on random simulation (run r13).
+- a full proof in the sign-off's own RTL comparison, which rests 1,142 of its 68,742 compare points on random simulation (run r19),
+- a top timed with the typical Liberty, and the ``shift`` SDC through a model, since the Liberty abstracts are of ``func`` only.
 
 Outside the block
 -----------------

@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a record beside this table.
 Runs r01 to r09 were made in a working history that was not kept: the commit names in their records are of that history, and the files as they stood after run r09 make up the first commits of this repository.
 Run r10 repeats the full flow at a commit of this repository.
-``signoff.csv`` is written by the sign-off command's ``--record`` in a whole run that passes (now run r13), and later whole runs are compared with it.
+Runs r17 and r18, whole runs on the release's layout at earlier commits, are recorded in the record of run r19 (``r19-release.rst``).
+``signoff.csv`` is written by the sign-off command's ``--record`` in a whole run that passes (now run r19), and later whole runs are compared with it.
 Figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, with ideal clocks before the clock tree.
 
 .. list-table::
@@ -142,6 +143,33 @@ Figures are at the slow corner (SS) for setup and the fast corner (FF) for hold,
      - +13.8 (sign-off)
      - 0
      - -5.5 (sign-off, shift at FF)
+     - 0
+     - 0 judged markers
+     - 63.1%
+   * - r17
+     - ``3f6d055``
+     - ``make signoff`` on a clean clone, SIGNOFF PASS (report lost, see r19)
+     - +13.8 (sign-off)
+     - 0
+     - +4.9 (sign-off, shift at FF)
+     - 0
+     - 0 judged markers
+     - 63.1%
+   * - r18
+     - ``2356887``
+     - ``make signoff`` on a clean clone, SIGNOFF PASS
+     - +13.8 (sign-off)
+     - 0
+     - +4.9 (sign-off, shift at FF)
+     - 0
+     - 0 judged markers
+     - 63.1%
+   * - r19
+     - ``838c1d8``
+     - release 1.0: ``make signoff`` on a clean clone, SIGNOFF PASS
+     - +13.8 (sign-off)
+     - 0
+     - +4.9 (sign-off, shift at FF)
      - 0
      - 0 judged markers
      - 63.1%

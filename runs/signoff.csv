@@ -5,16 +5,16 @@ iqit,bench_latency_4x4_lfnst_cycles,66
 iqit,bench_residuals_per_kcycle,726.2
 iqit,bench_workload_end_ns,68583
 iqit,bench_workload_start_ns,28281
-iqit,cell_area_um2,17177.5
-iqit,core_area_um2,61732.4
-iqit,die_area_um2,62840
+iqit,cell_area_um2,17237.1
+iqit,core_area_um2,61435.8
+iqit,die_area_um2,62540.9
 iqit,excepted_endpoints,62
 iqit,exceptions,9
-iqit,hold_slack_ns,0.010468
+iqit,hold_slack_ns,0.004905
 iqit,max_delays_ns,0.714
 iqit,period_ns,0.714
-iqit,power_mw,233.206
-iqit,setup_slack_ns,0.014526
-iqit,synth_cells,98751
-iqit,timed_endpoints,116762
-iqit,wire_length_um,1.20384e+06
+iqit,power_mw,233.677
+iqit,setup_slack_ns,0.013795
+iqit,synth_cells,94793
+iqit,timed_endpoints,116723
+iqit,wire_length_um,1.2667e+06
