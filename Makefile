@@ -11,7 +11,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 .PHONY: all model bench mutants early ci-bench ci-coverage ci-mutants ci-flow ci-placed ci-routed ci-layout \
-  signoff bumps picture
+  signoff bumps picture check-floorplan-mirrored
 
 all: place
 
@@ -54,12 +54,30 @@ ci-flow: place
 ci-placed: place
 	$(MAKE) --no-print-directory -o $(PLACE_DIR)/$(DESIGN).odb early
 	$(MAKE) --no-print-directory -o $(PLACE_DIR)/$(DESIGN).odb check-floorplan
+	$(MAKE) --no-print-directory -o $(PLACE_DIR)/$(DESIGN).odb check-floorplan-mirrored
 
 ci-routed: final
 	$(MAKE) --no-print-directory -j 2 equivalence ci-layout
 
 ci-layout: final
 	$(SIGNOFF) run $(CONFIG) --only lock,routing,slack --out $(SIGNOFF_OUT)/ci-layout -j $(SIGNOFF_JOBS)
+
+# The floorplan check on a bad input: the placed design with the first transpose column mirrored the
+# wrong way must fail the check's item "macro pins face their users", and only that item
+MIRRORED_DIR := $(DESIGN_DIR)/checks/mirrored
+MIRRORED_MACRO := u_transpose/g_macro[0].u_sram/u_mem
+
+check-floorplan-mirrored: $(PLACE_DIR)/$(DESIGN).odb
+	@rm -rf $(MIRRORED_DIR) && mkdir -p $(MIRRORED_DIR)
+	python3 tests/floorplan/mirror_column.py --def $(PLACE_DIR)/$(DESIGN).def --macro '$(MIRRORED_MACRO)' \
+	  --out $(MIRRORED_DIR)/$(DESIGN).def
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --def $(MIRRORED_DIR)/$(DESIGN).def \
+	  --config flow/config.mk --misses flow/floorplan_misses.tsv > $(MIRRORED_DIR)/check.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|MISS) |^floorplan check:' $(MIRRORED_DIR)/check.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL  macro pins face their users: .*g_macro\[0\]' $(MIRRORED_DIR)/check.log \
+	    && grep -qx 'floorplan check: 1 failed, [0-9]* listed misses' $(MIRRORED_DIR)/check.log; then \
+	    echo "check-floorplan-mirrored: pass, the check fails the wrongly mirrored column and nothing else"; \
+	  else echo "check-floorplan-mirrored: FAIL, the check did not fail the wrongly mirrored column alone"; exit 1; fi
 
 # Sign-off of the whole block and the project's own checks
 signoff: final

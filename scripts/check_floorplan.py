@@ -93,6 +93,26 @@ def read_lefs(lef_dir):
     return masters
 
 
+def read_clock_pins(lib_dir, names):
+    """{master: clock pins} from the macros' Liberty views: the pins with 'clock : true'."""
+    clocks = {}
+    for name in sorted(names):
+        path = os.path.join(lib_dir, f"{name}.lib")
+        if not os.path.isfile(path):
+            raise OSError(f"no Liberty view {path} to find the clock pins of {name}")
+        with open(path) as handle:
+            text = handle.read()
+        found = set()
+        for match in re.finditer(r"\bpin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{", text):
+            body = text[match.end():match.end() + 400]
+            if re.search(r"^[^{}]*?\bclock\s*:\s*true\b", body, re.S):
+                found.add(match.group(1))
+        if not found:
+            raise ValueError(f"{path} names no clock pin of {name}")
+        clocks[name] = found
+    return clocks
+
+
 def statements(text, section):
     match = re.search(rf"^{section}\s+\d+\s*;(.*?)^END {section}", text, re.S | re.M)
     if not match:
@@ -251,7 +271,7 @@ def check_outline(report, layout, masters, settings, stage):
     return core
 
 
-def check_macros(report, layout, masters, settings, core):
+def check_macros(report, layout, masters, settings, core, lib_dir):
     halo_x = float(settings["MACRO_ROWS_HALO_X"])
     halo_y = float(settings["MACRO_ROWS_HALO_Y"])
     channel = float(settings["MACRO_CHANNEL"])
@@ -313,14 +333,23 @@ def check_macros(report, layout, masters, settings, core):
     report.check("macro keep-out", not intruders, f"no cell within {halo_x} x {halo_y} um of a macro"
                  + (f", but {len(intruders)}: {intruders[:2]}" if intruders else ""))
 
-    # Users: cells on the macros' signal nets, east or west of the macro's centre
+    # Users: cells on the macros' signal nets, east or west of the macro's centre. The nets of the
+    # clock pins are left out: before the tree a macro's clock net joins every register of its unit
+    # (1,021 pins on the transpose unit's gated clock), after it a leaf of the tree, and neither
+    # says which side the macro's data and control come from (review row D11).
+    clock_pins = read_clock_pins(lib_dir, {c["master"] for c in macros.values()})
     location = {n: c["placed"] for n, c in layout["components"].items() if c["placed"]}
     users = {name: [0, 0] for name in boxes}
-    for connections in layout["nets"].values():
+    clock_nets = set()
+    for net, connections in layout["nets"].items():
         members = [inst for inst, _ in connections if inst in boxes]
         if not members:
             continue
         for macro in set(members):
+            pins = {pin for inst, pin in connections if inst == macro}
+            if pins <= clock_pins[macros[macro]["master"]]:
+                clock_nets.add(net)
+                continue
             centre = (boxes[macro][0] + boxes[macro][2]) / 2
             for inst, _ in connections:
                 if inst != macro and inst in location and inst not in boxes:
@@ -343,6 +372,7 @@ def check_macros(report, layout, masters, settings, core):
                  + (f", wrong: {wrong[:2]}" if wrong else ""))
     if undecided:
         report.note(f"{undecided} macros have users on both sides")
+    report.note(f"{len(clock_nets)} macro clock nets left out of the users")
 
 
 def check_pins(report, layout):
@@ -501,6 +531,8 @@ def main():
     parser.add_argument("--config", required=True)
     platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
     parser.add_argument("--lef-dir", default=os.path.join(platform, "lef"))
+    parser.add_argument("--lib-dir", default=os.path.join(platform, "lib", "NLDM"),
+                        help="folder of the macros' Liberty views, which name their clock pins")
     parser.add_argument("--stage", choices=("placed", "routed"), default="placed")
     parser.add_argument("--misses", help="file of known misses, a check name and its reason on each line, split by a tab")
     args = parser.parse_args()
@@ -521,7 +553,7 @@ def main():
                     return 1
                 misses[fields[0].strip()] = fields[1].strip()
     report = Report(misses)
-    for path in (args.def_file, args.config, args.lef_dir):
+    for path in (args.def_file, args.config, args.lef_dir, args.lib_dir):
         if not os.path.exists(path):
             print(f"FAIL  input: {path} is missing")
             return 1
@@ -534,7 +566,7 @@ def main():
 
     check_settings(report, settings)
     core = check_outline(report, layout, masters, settings, args.stage)
-    check_macros(report, layout, masters, settings, core)
+    check_macros(report, layout, masters, settings, core, args.lib_dir)
     check_pins(report, layout)
     check_scan(report, layout, settings)
     check_grid(report, layout, masters)
