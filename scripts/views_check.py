@@ -26,16 +26,34 @@ PIN_SIDES = [
 SIGNAL_LAYERS = {f"M{level}" for level in range(1, 8)}
 RESETS = {"rst_n", "s_axi_aresetn"}
 
-# Ports without a timed path in func, each for a reason of the constraints or the design
-UNTIMED = {
-    "clk": "the clock",
-    "test_mode": "held at 0 by case analysis",
-    "scan_en": "held at 0 by case analysis",
-    "s_axi_awaddr[0]": "byte offset, unread: every access is 32 bits wide and aligned",
-    "s_axi_awaddr[1]": "byte offset, unread: every access is 32 bits wide and aligned",
-    "s_axi_araddr[0]": "byte offset, unread: every access is 32 bits wide and aligned",
-    "s_axi_araddr[1]": "byte offset, unread: every access is 32 bits wide and aligned",
+MODES = ("func", "shift")
+UNREAD = "byte offset, unread: every access is 32 bits wide and aligned"
+
+# Ports without a timed path in each mode, each for a reason of the constraints or the design
+UNTIMED_MODES = {
+    "func": {
+        "clk": "the clock",
+        "test_mode": "held at 0 by case analysis",
+        "scan_en": "held at 0 by case analysis",
+        "s_axi_awaddr[0]": UNREAD,
+        "s_axi_awaddr[1]": UNREAD,
+        "s_axi_araddr[0]": UNREAD,
+        "s_axi_araddr[1]": UNREAD,
+    },
+    "shift": {
+        "clk": "the clock",
+        "test_mode": "held at 1 by case analysis",
+        "s_axi_awaddr[0]": UNREAD,
+        "s_axi_awaddr[1]": UNREAD,
+        "s_axi_araddr[0]": UNREAD,
+        "s_axi_araddr[1]": UNREAD,
+    },
 }
+
+
+def liberty_name(mode, corner):
+    """The timing view of a mode at a corner: func keeps the names of release 1.0."""
+    return f"{DESIGN}_{corner}.lib" if mode == "func" else f"{DESIGN}_{mode}_{corner}.lib"
 
 GROUPS = [
     ("coef_ inputs", lambda name, out: name.startswith("coef_") and not out),
@@ -47,6 +65,7 @@ GROUPS = [
     ("axi_phase", lambda name, out: name == "axi_phase"),
     ("rst_n, s_axi_aresetn", lambda name, out: name in RESETS),
     ("scan_in", lambda name, out: name.startswith("scan_in")),
+    ("scan_en", lambda name, out: name == "scan_en"),
     ("scan_out", lambda name, out: name.startswith("scan_out")),
 ]
 
@@ -197,20 +216,22 @@ def check_lef(report, views, ports):
                  f"{len(obstruction.get('M9', []))} M9 strips, {overlaps} over a supply pin")
 
 
-def check_liberty(report, views, ports, reference):
+def check_liberty(report, views, ports, reference, mode):
+    untimed = UNTIMED_MODES[mode]
     for corner, scene in CORNERS.items():
-        path = os.path.join(views, f"{DESIGN}_{corner}.lib")
+        path = os.path.join(views, liberty_name(mode, corner))
+        label = corner if mode == "func" else f"{mode} {corner}"
         pins, related, tree, clock_to_output = read_liberty(path)
         missing = [name for name in ports if name not in pins]
-        report.check(f"liberty {corner} pins", not missing,
+        report.check(f"liberty {label} pins", not missing,
                      f"{len(ports) - len(missing)} of {len(ports)} ports" + (f", missing {' '.join(missing[:8])}"
                                                                             if missing else ""))
-        report.check(f"liberty {corner} related", related == {"clk"}, "arcs against " + " ".join(sorted(related)))
+        report.check(f"liberty {label} related", related == {"clk"}, "arcs against " + " ".join(sorted(related)))
 
         # Arcs and checks of every timed port
         without = []
         for name, direction in ports.items():
-            if name in UNTIMED or name not in pins:
+            if name in untimed or name not in pins:
                 continue
             kinds = pins[name]
             if direction == "output":
@@ -221,18 +242,19 @@ def check_liberty(report, views, ports, reference):
                 wanted = {"setup_rising", "hold_rising"}
             if not wanted <= kinds:
                 without.append(name)
-        report.check(f"liberty {corner} arcs", not without,
+        report.check(f"liberty {label} arcs", not without,
                      f"{len(without)} timed ports lack arcs or checks {' '.join(without[:8])}")
 
         # Insertion at the clock pin and inside every clock-to-output arc
         low = tree.get(("clk", "min_clock_tree_path"))
         high = tree.get(("clk", "max_clock_tree_path"))
-        report.check(f"liberty {corner} clock tree", low is not None and high is not None and high > 0,
+        report.check(f"liberty {label} clock tree", low is not None and high is not None and high > 0,
                      f"clk min {low} ps, max {high} ps at zero slew")
-        clocks = {name: reference.get(("clk_axi" if name.startswith("s_axi_") else "clk", scene))
+        # The AXI slave runs on clk_axi in func and on the test clock clk in shift
+        clocks = {name: reference.get(("clk_axi" if name.startswith("s_axi_") and mode == "func" else "clk", scene))
                   for name in clock_to_output}
         short = [name for name, delay in clock_to_output.items() if not clocks[name] or delay <= clocks[name][1]]
-        report.check(f"liberty {corner} clock to output", bool(clock_to_output) and not short,
+        report.check(f"liberty {label} clock to output", bool(clock_to_output) and not short,
                      f"{len(clock_to_output)} outputs, {len(short)} with an arc under the early arrival at the "
                      f"port registers {' '.join(short[:8])}")
 
@@ -254,11 +276,12 @@ def check_sdc(report, views, reference):
             if not commented:
                 bare.append(statement.splitlines()[0])
         report.check(f"sdc {mode} reasons", not bare, f"{len(bare)} exceptions without a comment {' '.join(bare[:2])}")
-    pins = {pin.replace("\\", "") for pin in re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]",
-                                                        open(os.path.join(views, f"{DESIGN}_func.sdc")).read())}
-    known = {entry[0] for entry in reference.values()}
-    report.check("sdc func reference pins", bool(pins) and pins <= known,
-                 f"{len(pins)} reference pins, {len(pins - known)} not in the arrival table")
+    for mode in MODES:
+        pins = {pin.replace("\\", "") for pin in re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]",
+                                                            open(os.path.join(views, f"{DESIGN}_{mode}.sdc")).read())}
+        known = {entry[0] for entry in reference[mode].values()}
+        report.check(f"sdc {mode} reference pins", bool(pins) and pins <= known,
+                     f"{len(pins)} reference pins, {len(pins - known)} not in the arrival table")
 
 
 def write_wrapper(path, ports):
@@ -282,8 +305,8 @@ def write_wrapper(path, ports):
         out.write("\n".join(lines) + "\n")
 
 
-def write_top_sdc(path, sdc, reference, scene):
-    """The block's func constraints at the top's ports, with each reference pin's arrival as a number."""
+def write_top_sdc(path, sdc, reference, scene, mode):
+    """The block's constraints of a mode at the top's ports, with each reference pin's arrival as a number."""
     text = open(sdc).read()
     clock_ports = dict(re.findall(r"create_clock -name (\S+) .*\[get_ports \{([^}]*)\}\]", text))
     port_clocks = {port: clock for clock, port in clock_ports.items()}
@@ -292,7 +315,7 @@ def write_top_sdc(path, sdc, reference, scene):
             r"create_generated_clock -name (\S+) -source \[get_ports \{([^}]*)\}\] -divide_by (\d+)", text):
         generated[name] = (port_clocks[source], int(factor))
 
-    lines = ["# Block constraints at the top's ports, from the hand-off func SDC at " + scene]
+    lines = [f"# Block constraints at the top's ports, from the hand-off {mode} SDC at {scene}"]
     slow_ports = {"input": set(), "output": set()}
     for before, statement in statements(text):
         command = statement.split()[0]
@@ -364,7 +387,7 @@ def prepare(args):
     views = args.views
     names = [f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}.spef", f"{DESIGN}.gds", f"{DESIGN}.bumps.toml",
              f"{DESIGN}_func.sdc", f"{DESIGN}_shift.sdc", f"{DESIGN}_func_reference.tsv",
-             f"{DESIGN}_shift_reference.tsv"] + [f"{DESIGN}_{corner}.lib" for corner in CORNERS]
+             f"{DESIGN}_shift_reference.tsv"] + [liberty_name(mode, corner) for mode in MODES for corner in CORNERS]
     absent = [name for name in names if not os.path.isfile(os.path.join(views, name))
               or os.path.getsize(os.path.join(views, name)) == 0]
     report.check("views", not absent, f"{len(names) - len(absent)} of {len(names)} files in {views}"
@@ -374,19 +397,22 @@ def prepare(args):
 
     ports = read_ports(os.path.join(views, f"{DESIGN}.v"))
     report.check("netlist ports", len(ports) > 0, f"{len(ports)} port bits in the module header")
-    reference = read_reference(os.path.join(views, f"{DESIGN}_func_reference.tsv"))
+    reference = {mode: read_reference(os.path.join(views, f"{DESIGN}_{mode}_reference.tsv")) for mode in MODES}
     check_lef(report, views, ports)
-    check_liberty(report, views, ports, reference)
+    for mode in MODES:
+        check_liberty(report, views, ports, reference[mode], mode)
     check_sdc(report, views, reference)
 
     os.makedirs(args.work, exist_ok=True)
     write_wrapper(os.path.join(args.work, f"{DESIGN}_top.v"), ports)
-    for corner in args.corners:
-        write_top_sdc(os.path.join(args.work, f"top_{corner}.sdc"), os.path.join(views, f"{DESIGN}_func.sdc"),
-                      reference, CORNERS[corner])
+    for mode in args.modes:
+        for corner in args.corners:
+            write_top_sdc(os.path.join(args.work, f"top_{mode}_{corner}.sdc"),
+                          os.path.join(views, f"{DESIGN}_{mode}.sdc"), reference[mode], CORNERS[corner], mode)
     with open(os.path.join(args.work, "ports.tsv"), "w") as out:
         out.writelines(f"{name}\t{direction}\n" for name, direction in ports.items())
-    print(f"views_check: top {DESIGN}_top with {INSTANCE}, constraints for {' '.join(args.corners)} in {args.work}")
+    print(f"views_check: top {DESIGN}_top with {INSTANCE}, constraints of {' '.join(args.modes)} for "
+          f"{' '.join(args.corners)} in {args.work}")
     if report.failures:
         print(f"views_check: {report.failures} checks failed")
         sys.exit(1)
@@ -414,35 +440,37 @@ def compare(args):
             name, direction = line.split()
             ports[name] = direction
     lines = []
-    for corner, scene in args.pairs:
-        model = read_slacks(os.path.join(args.work, f"model_{corner}.tsv"))
-        block = read_slacks(os.path.join(args.work, f"block_{scene}.tsv"))
-        plain = read_slacks(os.path.join(args.work, f"block_{scene}_no_crpr.tsv"))
+    for mode, corner, scene in args.pairs:
+        untimed = UNTIMED_MODES[mode]
+        model = read_slacks(os.path.join(args.work, f"model_{mode}_{corner}.tsv"))
+        block = read_slacks(os.path.join(args.work, f"block_{mode}_{scene}.tsv"))
+        plain = read_slacks(os.path.join(args.work, f"block_{mode}_{scene}_no_crpr.tsv"))
+        label = f"{mode} {corner}"
 
         # Every timed port has a path through the model, in setup and hold where the block has one
         lost = []
         for name in ports:
-            if name in UNTIMED:
+            if name in untimed:
                 continue
             setup, hold = model.get(name, (None, None))
             if setup is None or (hold is None and name not in RESETS):
                 lost.append(name)
-        report.check(f"model {corner} paths", not lost,
+        report.check(f"model {label} paths", not lost,
                      f"{len(lost)} timed ports without a path {' '.join(lost[:8])}")
-        untimed = [name for name in UNTIMED if name in ports and any(
+        timed = [name for name in untimed if name in ports and any(
             value is not None for value in block.get(name, (None, None)))]
-        report.check(f"block {scene} untimed ports", not untimed,
-                     f"{len(untimed)} of the ports left untimed have a path in the block {' '.join(untimed)}")
+        report.check(f"block {mode} {scene} untimed ports", not timed,
+                     f"{len(timed)} of the ports left untimed have a path in the block {' '.join(timed)}")
 
         # Each port's slack through the model against the block's own, both without the removal of
         # reconvergence pessimism, which the model cannot make
-        for side, label in ((0, "setup"), (1, "hold")):
+        for side, side_label in ((0, "setup"), (1, "hold")):
             optimistic = []
             pessimistic = []
             for name in ports:
                 mine = model.get(name, (None, None))[side]
                 theirs = plain.get(name, (None, None))[side]
-                if name in UNTIMED or mine is None or theirs is None:
+                if name in untimed or mine is None or theirs is None:
                     continue
                 gap = mine - theirs
                 if gap > args.optimistic:
@@ -450,19 +478,19 @@ def compare(args):
                 elif gap < -(args.reset_pessimistic if name in RESETS else args.pessimistic):
                     pessimistic.append((gap, name))
             worst = sorted(optimistic, reverse=True)[:4] + sorted(pessimistic)[:4]
-            report.check(f"{label} {corner} against {scene}", not optimistic and not pessimistic,
+            report.check(f"{side_label} {label} against {scene}", not optimistic and not pessimistic,
                          f"{len(optimistic)} ports better through the model by more than {args.optimistic} ps, "
                          f"{len(pessimistic)} worse by more than {args.pessimistic} ps "
                          f"({args.reset_pessimistic} ps at a reset) "
                          + " ".join(f"{name} {gap:+.1f}" for gap, name in worst))
 
         # Worst slack by interface: model, block, the block's reconvergence credit, model against block
-        lines.append(f"{corner} model against the block at {scene} (ps); diff is against the block without CRPR")
+        lines.append(f"{label} model against the block at {scene} (ps); diff is against the block without CRPR")
         lines.append(f"{'ports':22}{'setup':>9}{'block':>9}{'CRPR':>7}{'diff':>7}"
                      f"{'hold':>9}{'block':>9}{'CRPR':>7}{'diff':>7}")
         for group, member in GROUPS:
             names = [name for name, direction in ports.items()
-                     if name not in UNTIMED and member(name, direction == "output")]
+                     if name not in untimed and member(name, direction == "output")]
             figures = []
             for side in (0, 1):
                 mine = worst_of(model.get(name, (None, None))[side] for name in names)
@@ -492,10 +520,11 @@ def main():
     first.add_argument("--views", required=True)
     first.add_argument("--work", required=True)
     first.add_argument("--corners", nargs="+", default=["slow"], choices=list(CORNERS))
+    first.add_argument("--modes", nargs="+", default=["func"], choices=list(MODES))
     second = commands.add_parser("compare")
     second.add_argument("--work", required=True)
-    second.add_argument("--pairs", nargs="+", default=["slow:SS"],
-                        type=lambda text: tuple(text.split(":")), help="model corner:block corner")
+    second.add_argument("--pairs", nargs="+", default=["func:slow:SS"],
+                        type=lambda text: tuple(text.split(":")), help="mode:model corner:block corner")
     second.add_argument("--optimistic", type=float, default=8.0, help="ps the model may be better by")
     second.add_argument("--pessimistic", type=float, default=10.0, help="ps the model may be worse by")
 
