@@ -2,7 +2,8 @@
 
 # Include after tools.mk. Each check reads the stage that CHECK_STAGE names (place until the final
 # stage exists) and writes below $(BUILD)/$(DESIGN)/checks. The clock check reads the repaired
-# database and writes its report beside it. Poppy runs the four-state and RTL simulations; the
+# database and writes its report beside it; at a stage before the clock tree (floorplan, place) it
+# has nothing to judge and own-checks leaves it out, saying so. Poppy runs the four-state and RTL simulations; the
 # netlist runs that record activity take Verilator, since they need its SAIF writer.
 
 POPPY ?= poppy
@@ -15,9 +16,13 @@ CHECK_DIR := $(DESIGN_DIR)/$(CHECK_STAGE)
 CHECK_OUT := $(DESIGN_DIR)/checks/$(CHECK_STAGE)
 CHECK_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),$(CHECK_DIR)/$(DESIGN).spef)
 
-.PHONY: own-checks scan-flush reset-xcheck cell-checks idle-power clock-check
+.PHONY: own-checks scan-flush reset-xcheck cell-checks idle-power clock-check clock-check-left-out
 
-own-checks: reset-xcheck scan-flush cell-checks idle-power clock-check
+CHECK_BEFORE_TREE := $(filter floorplan place,$(CHECK_STAGE))
+own-checks: reset-xcheck scan-flush cell-checks idle-power $(if $(CHECK_BEFORE_TREE),clock-check-left-out,clock-check)
+
+clock-check-left-out:
+	@echo "clock-check: not run at the $(CHECK_STAGE) stage: there is no clock tree before the cts stage, so no insertion or skew to judge"
 
 # Scan shift through every chain, on the layout's netlist, four-state from an unknown start
 scan-flush:
@@ -39,6 +44,8 @@ cell-checks:
 # figures of the two agree within 0.1 ps.
 CLOCK_CHECK_STAGE ?= repair
 clock-check:
+	@test -f $(DESIGN_DIR)/$(CLOCK_CHECK_STAGE)/$(DESIGN).odb || { \
+	  echo "clock-check: FAIL, no $(CLOCK_CHECK_STAGE) database $(DESIGN_DIR)/$(CLOCK_CHECK_STAGE)/$(DESIGN).odb to judge"; exit 1; }
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=$(CLOCK_CHECK_STAGE)
 
 # Idle against workload standard-cell power, windows found on the RTL

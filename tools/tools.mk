@@ -69,10 +69,14 @@ $(SYNTH_NETLIST): $(DESIGN_DIR)/stamps/synth.inputs
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(SYNTH_DIR)/synth.log
-	awk '$$1 != "module" && /^ *[A-Za-z][A-Za-z0-9_]* +[^ ]+ +\($$/ { name = $$2; sub(/^\\/, "", name); \
-	  slash = index(name, "/"); unit = slash ? substr(name, 1, slash - 1) : "(top)"; count[unit]++; total++ } \
-	  END { for (unit in count) printf "%-20s %8d\n", unit, count[unit]; printf "%-20s %8d\n", "total", total }' \
-	  $(SYNTH_NETLIST) | sort > $(SYNTH_DIR)/units.rpt
+	@echo "synth: the cells line counts the SRAM macro instances too; units.rpt gives standard cells and macros apart"
+	{ printf "%-20s %15s %7s\n" unit "standard cells" macros; \
+	  awk -v macros="$(MACROS)" 'BEGIN { split(macros, list, " "); for (i in list) macro[list[i]] = 1 } \
+	  $$1 != "module" && /^ *[A-Za-z][A-Za-z0-9_]* +[^ ]+ +\($$/ { name = $$2; sub(/^\\/, "", name); \
+	  slash = index(name, "/"); unit = slash ? substr(name, 1, slash - 1) : "(top)"; seen[unit] = 1; \
+	  if ($$1 in macro) { macros_of[unit]++; all_macros++ } else { cells[unit]++; total++ } } \
+	  END { for (unit in seen) printf "%-20s %15d %7d\n", unit, cells[unit], macros_of[unit]; \
+	    printf "%-20s %15d %7d\n", "total", total, all_macros }' $(SYNTH_NETLIST) | sort; } > $(SYNTH_DIR)/units.rpt
 	cat $(SYNTH_DIR)/units.rpt
 
 synth: $(SYNTH_NETLIST)

@@ -102,13 +102,15 @@ VIEWS_LIBS_slow := $(SYNTH_LIBS)
 VIEWS_LIBS_typical := $(subst _SS_,_TT_,$(SYNTH_LIBS))
 VIEWS_LIBS_fast := $(subst _SS_,_FF_,$(SYNTH_LIBS))
 VIEWS_MODES := func shift
+# Timing view of a mode at a corner; the func views keep the names of release 1.0
+views_liberty = $(VIEWS_DIR)/$(DESIGN)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
 VIEWS_CONSTRAINTS := $(foreach mode,$(VIEWS_MODES),constraints/$(DESIGN)_$(mode).sdc)
 VIEWS_SPEF := $(if $(VIEWS_ROUTED),$(VIEWS_DIR)/$(DESIGN).spef)
 VIEWS_DEF := $(if $(filter final,$(VIEWS_STAGE)),$(FINAL_DIR)/$(DESIGN).def,$(VIEWS_DIR)/$(DESIGN).def)
 VIEWS_SCRIPTS := scripts/write_abstract.tcl scripts/abstract_power.py scripts/bump_sources.py \
   scripts/write_mode_sdc.tcl scripts/sdc_reasons.py scripts/write_timing_view.tcl scripts/stage_netlist.tcl
 VIEWS_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).bumps.toml $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_SPEF) \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_liberty,$(mode),$(corner)))) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc $(VIEWS_DIR)/$(DESIGN)_$(mode)_reference.tsv) \
   $(if $(filter final,$(VIEWS_STAGE)),$(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/clock.rpt)
 
@@ -171,19 +173,22 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN).lef constraints/$(DESIGN)_%
 $(VIEWS_DIR)/$(DESIGN)_%_reference.tsv: $(VIEWS_DIR)/$(DESIGN)_%.sdc
 	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
 
-# Timing views, one corner a session
+# Timing views, one mode and one corner a session
 # With several corners loaded, every view takes the slow corner's clock-to-output. The clock
 # port's driving cell is left out, because the timing model would count it into every arc.
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_func.sdc
-	@echo "views: $* timing view"
-	grep -v '^ *set_driving_cell' $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(VIEWS_DIR)/func_$*.sdc
-	VIEW_DB=$(VIEWS_DB) VIEW_LIBS="$(VIEWS_LIBS_$*)" VIEW_SDC=$(VIEWS_DIR)/func_$*.sdc \
-	  VIEW_CLOCKS=$(VIEWS_CLOCKS) VIEW_SPEF=$(VIEWS_SPEF) VIEW_LIBRARY=$(DESIGN)_$* VIEW_OUT=$@ \
-	  PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYPNR) -threads $(VIEWS_THREADS) -exit scripts/write_timing_view.tcl > $(VIEWS_DIR)/timing_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
-	@test -s $@ || { echo "views: $@ is empty"; exit 1; }
-	rm $(VIEWS_DIR)/func_$*.sdc
+define timing_view
+$(call views_liberty,$(1),$(2)): $(VIEWS_DIR)/$(DESIGN)_$(1).sdc
+	@echo "views: $(1) $(2) timing view"
+	grep -v '^ *set_driving_cell' $(VIEWS_DIR)/$(DESIGN)_$(1).sdc > $(VIEWS_DIR)/$(1)_$(2).sdc
+	VIEW_DB=$(VIEWS_DB) VIEW_LIBS="$(VIEWS_LIBS_$(2))" VIEW_SDC=$(VIEWS_DIR)/$(1)_$(2).sdc \
+	  VIEW_CLOCKS=$(VIEWS_CLOCKS) VIEW_SPEF=$(VIEWS_SPEF) \
+	  VIEW_LIBRARY=$(DESIGN)_$(if $(filter func,$(1)),,$(1)_)$(2) VIEW_OUT=$$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -threads $(VIEWS_THREADS) -exit scripts/write_timing_view.tcl > $(VIEWS_DIR)/timing_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/timing_$(1)_$(2).log; exit 1; }
+	@test -s $$@ || { echo "views: $$@ is empty"; exit 1; }
+	rm $(VIEWS_DIR)/$(1)_$(2).sdc
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
 
 # Clock report of the repaired layout, judged against the clock targets
 $(VIEWS_DIR)/clock.rpt: $(VIEWS_DIR)/$(DESIGN).lef
@@ -195,36 +200,41 @@ views: $(VIEWS_FILES)
 	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEWS_FILES)) | awk '{ printf "  %-26s %12s\n", $$NF, $$5 }' | tee -a views.log
 
 # The views as an integrator reads them: a top with one instance, timed from the LEF, the Liberty
-# and the func SDC at the slow and fast corners, against the block's netlist with its SPEF and the
-# same SDC at SS and FF. VIEWS_CHECK_DIR may name a copy of the views, to show the check failing;
-# the block's own figures always come from VIEWS_DIR.
+# and the SDC of each mode at the slow, typical and fast corners, against the block's netlist with
+# its SPEF and the same SDC at SS, TT and FF. VIEWS_CHECK_DIR may name a copy of the views, to show
+# the check failing; the block's own figures always come from VIEWS_DIR.
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)
 VIEWS_CHECK_OUT ?= $(DESIGN_DIR)/views_check
 VIEWS_CHECK_RUN = $(LAYPNR) -threads $(VIEWS_THREADS) -exit scripts/views_check.tcl
+VIEWS_SCENE_slow := SS
+VIEWS_SCENE_typical := TT
+VIEWS_SCENE_fast := FF
 
 .PHONY: views-check
 views-check:
 	@rm -rf $(VIEWS_CHECK_OUT) && mkdir -p $(VIEWS_CHECK_OUT)
-	python3 scripts/views_check.py prepare --views $(VIEWS_CHECK_DIR) --work $(VIEWS_CHECK_OUT) --corners slow fast
-	for corner in slow fast; do \
-	  echo "views-check: top with the $$corner Liberty"; \
-	  libraries="$(VIEWS_LIBS_slow)"; [ $$corner = fast ] && libraries="$(VIEWS_LIBS_fast)"; \
+	python3 scripts/views_check.py prepare --views $(VIEWS_CHECK_DIR) --work $(VIEWS_CHECK_OUT) \
+	  --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS)
+	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	  case $$corner in slow) scene=SS; libraries="$(VIEWS_LIBS_slow)";; \
+	    typical) scene=TT; libraries="$(VIEWS_LIBS_typical)";; fast) scene=FF; libraries="$(VIEWS_LIBS_fast)";; esac; \
+	  view=$(DESIGN)_$$corner.lib; [ $$mode = func ] || view=$(DESIGN)_$${mode}_$$corner.lib; \
+	  echo "views-check: $$mode, top through the $$corner views and the block at $$scene"; \
 	  CHECK_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(VIEWS_CHECK_DIR)/$(DESIGN).lef" \
-	  CHECK_LIBS="$$libraries $(VIEWS_CHECK_DIR)/$(DESIGN)_$$corner.lib" CHECK_NETLIST=$(VIEWS_CHECK_OUT)/$(DESIGN)_top.v \
-	  CHECK_TOP=$(DESIGN)_top CHECK_SDC=$(VIEWS_CHECK_OUT)/top_$$corner.sdc CHECK_SPEF= \
-	  CHECK_OUT=$(VIEWS_CHECK_OUT)/model_$$corner.tsv $(VIEWS_CHECK_RUN) > $(VIEWS_CHECK_OUT)/model_$$corner.log 2>&1 \
-	  || { tail -20 $(VIEWS_CHECK_OUT)/model_$$corner.log; exit 1; }; \
-	done
-	for corner in SS FF; do \
-	  echo "views-check: block netlist and SPEF at $$corner"; \
-	  libraries="$(VIEWS_LIBS_slow)"; [ $$corner = FF ] && libraries="$(VIEWS_LIBS_fast)"; \
+	  CHECK_LIBS="$$libraries $(VIEWS_CHECK_DIR)/$$view" CHECK_NETLIST=$(VIEWS_CHECK_OUT)/$(DESIGN)_top.v \
+	  CHECK_TOP=$(DESIGN)_top CHECK_SDC=$(VIEWS_CHECK_OUT)/top_$${mode}_$$corner.sdc CHECK_SPEF= \
+	  CHECK_OUT=$(VIEWS_CHECK_OUT)/model_$${mode}_$$corner.tsv \
+	  $(VIEWS_CHECK_RUN) > $(VIEWS_CHECK_OUT)/model_$${mode}_$$corner.log 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK_OUT)/model_$${mode}_$$corner.log; exit 1; }; \
 	  CHECK_LEFS= CHECK_LIBS="$$libraries" CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v CHECK_TOP=$(DESIGN) \
-	  CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN).spef \
-	  CHECK_OUT=$(VIEWS_CHECK_OUT)/block_$$corner.tsv CHECK_NO_CRPR_OUT=$(VIEWS_CHECK_OUT)/block_$${corner}_no_crpr.tsv \
-	  $(VIEWS_CHECK_RUN) > $(VIEWS_CHECK_OUT)/block_$$corner.log 2>&1 \
-	  || { tail -20 $(VIEWS_CHECK_OUT)/block_$$corner.log; exit 1; }; \
-	done
-	python3 scripts/views_check.py compare --work $(VIEWS_CHECK_OUT) --pairs slow:SS fast:FF
+	  CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN).spef \
+	  CHECK_OUT=$(VIEWS_CHECK_OUT)/block_$${mode}_$$scene.tsv \
+	  CHECK_NO_CRPR_OUT=$(VIEWS_CHECK_OUT)/block_$${mode}_$${scene}_no_crpr.tsv \
+	  $(VIEWS_CHECK_RUN) > $(VIEWS_CHECK_OUT)/block_$${mode}_$$scene.log 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK_OUT)/block_$${mode}_$$scene.log; exit 1; }; \
+	done; done
+	python3 scripts/views_check.py compare --work $(VIEWS_CHECK_OUT) \
+	  --pairs $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode):$(corner):$(VIEWS_SCENE_$(corner))))
 endif
 
 # equivalence under a neutral name
