@@ -124,7 +124,7 @@ A cover marked "not yet run" has no result yet.
    * - D1
      - Synthesis keeps 802 register bits by name that nothing reads (unused TU fields carried down the pipeline, flags and indices of the passes, the upper half of the LFNST table read port, AXI address bits 1:0). The floorplan stage then removes 2,556 instances, so not every synthesized cell serves the function, and the layout netlist can only be proved against the synthesized one.
      - medium
-     - Each unit carries only the TU fields and flags that it reads (an RTL change after freeze for this finding). Synthesis gives 94,834 cells and 20,628 registers, against 98,792 and 21,439.
+     - Each unit carries only the TU fields and flags that it reads (an RTL change after freeze for this finding). Synthesis gives 94,793 standard cells and 20,628 registers besides the 41 macros, against 98,751 and 21,439.
      - run r16: the floorplan stage removes no unused instance, and bench, coverage and mutants pass. The layout netlist is proved against the synthesized one, because a proof straight against the RTL stayed undecided after 805 s.
    * - D2
      - The LFNST's total register loads whenever the sum stage moves. A mutant that loads it in every cycle survives, because no test makes the LFNST hold a total.
@@ -150,7 +150,7 @@ A cover marked "not yet run" has no result yet.
      - The specification planned about 80,000 standard cells, where synthesis at 16 lanes gives about 99,000.
      - low
      - The specification gives the measured count and why 8 and 12 lanes fall behind the sustained workload on large TUs.
-     - synthesis in run r16, 94,834 cells
+     - synthesis in run r16, 94,793 standard cells besides the 41 macros
    * - D7
      - Two cell scripts fixed the platform folder in the code, where the netlist script took it from the environment.
      - low

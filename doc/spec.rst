@@ -116,8 +116,8 @@ Size and LANES
 --------------
 
 The top's parameter ``LANES`` sets the multiplier lanes of each pass and of the LFNST.
-It is 16, which gives 94,834 cells, 20,628 of them flops, and 13,646 um2 of cells after synthesis (run r16).
-The plan estimated about 80,000 cells, and the two passes alone now hold 53,819.
+It is 16, which gives 94,793 standard cells, 20,628 of them flops, and 13,646 um2 of standard cells after synthesis, besides the 41 SRAM macros (run r16; the count is the sign-off command's ``synth_cells``).
+The plan estimated about 80,000 standard cells, and the two passes alone now hold 53,813.
 You can set it from 8 to 16, but below 16 the block keeps up with the sustained workload only without margin, and falls behind on streams of large TUs.
 A 32-point DCT-II input adds a product to each of 16 output pairs, so at 12 lanes, as at 8, it takes two cycles, and a 64-point input takes three or four.
 With the cycle counts of `Throughput`_, the workload's TU mix then costs 1.30 cycles a sample in the passes at 12 lanes and 1.35 at 8, against 1.0 at 16.
