@@ -2,8 +2,11 @@
 
 # Include after tools.mk. Each check reads the stage that CHECK_STAGE names (place until the final
 # stage exists) and writes below $(BUILD)/$(DESIGN)/checks. The clock check reads the repaired
-# database and writes its report beside it; at a stage before the clock tree (floorplan, place) it
-# has nothing to judge and own-checks leaves it out, saying so. Poppy runs the four-state and RTL simulations; the
+# database and writes its report beside it. At a stage before the clock tree (floorplan, place),
+# own-checks leaves out the two checks whose figures need the tree, saying so: the clock check has
+# no tree to judge, and the idle-power target is standard-cell power with the clock running, whose
+# workload figure the tree's buffers dominate (run r20 at place: 15.4 mW without them, against
+# 55.5 mW on run r19's final layout, and an idle share of 20.4%). Asked for by name, each still runs. Poppy runs the four-state and RTL simulations; the
 # netlist runs that record activity take Verilator, since they need its SAIF writer.
 
 POPPY ?= poppy
@@ -16,13 +19,14 @@ CHECK_DIR := $(DESIGN_DIR)/$(CHECK_STAGE)
 CHECK_OUT := $(DESIGN_DIR)/checks/$(CHECK_STAGE)
 CHECK_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),$(CHECK_DIR)/$(DESIGN).spef)
 
-.PHONY: own-checks scan-flush reset-xcheck cell-checks idle-power clock-check clock-check-left-out
+.PHONY: own-checks scan-flush reset-xcheck cell-checks idle-power clock-check tree-checks-left-out
 
 CHECK_BEFORE_TREE := $(filter floorplan place,$(CHECK_STAGE))
-own-checks: reset-xcheck scan-flush cell-checks idle-power $(if $(CHECK_BEFORE_TREE),clock-check-left-out,clock-check)
+own-checks: reset-xcheck scan-flush cell-checks $(if $(CHECK_BEFORE_TREE),tree-checks-left-out,idle-power clock-check)
 
-clock-check-left-out:
+tree-checks-left-out:
 	@echo "clock-check: not run at the $(CHECK_STAGE) stage: there is no clock tree before the cts stage, so no insertion or skew to judge"
+	@echo "idle-power: not run at the $(CHECK_STAGE) stage: its target counts the clock tree's power, and there is no tree before the cts stage"
 
 # Scan shift through every chain, on the layout's netlist, four-state from an unknown start
 scan-flush:
