@@ -3,7 +3,7 @@ Azuma-IQIT design review
 
 The plan was reviewed for faults before design work, and its specification again once written.
 Findings R1 to R10 concern operation, limits and mode changes, B1 to B5 the budgets, and C1 to C6 come from the second review.
-D1 to D9 come from a review of the design that run r13 signed off, D10 from the sign-off run that followed it, and D11 from CI on the release.
+D1 to D9 come from a review of the design that run r13 signed off, D10 from the sign-off run that followed it, D11 from CI on release 1.0, and D12 from reading the views' check of release 1.0 for release 1.1.
 Each row gives the failing case, its severity, the fix made to the plan or specification, and the test or run that covers it.
 A cover marked "not yet run" has no result yet.
 
@@ -172,7 +172,12 @@ A cover marked "not yet run" has no result yet.
      - A hop into the AXI domain gets two delay cells, and the search for a hop's driving flop follows inverters as well as buffers.
      - sign-off slack check on the rebuilt layout, and release run r19 (hold in ``shift`` +4.9 ps at FF, +17.9 ps at TT)
    * - D11
-     - The floorplan check on the placed design finds two macros of the second transpose column facing west while 75% of their users lie east (830 of 1,110 user pins at ``g_macro[4]``, 832 of 1,101 at ``g_macro[5]``), against the rule that a column's pin edge faces its users.
+     - The floorplan check on the placed design finds the four macros of the second transpose column (``g_macro[4]`` to ``[7]``) facing west while 75% of their users lie east (830 of 1,110 user pins at ``g_macro[4]``, 832 of 1,101 at ``g_macro[5]``), against the rule that a column's pin edge faces its users.
      - medium
-     - Not fixed. Mirroring the column or changing the column order is a new floorplan and needs a whole run; until then the check lists it as a known miss.
-     - floorplan check in CI, which reports it as MISS with its figure (runs r16 to r19 have the same placement of these macros)
+     - The cause was the check's rule: before the clock tree, each transpose macro's clock pins sit on the unit's gated clock net, which joins all 1,005 of the unit's registers, and those made up about 990 of the counted users, 794 of them east. On its signal nets the column's users lie 66% to 70% west, on its pin side, with all 64 read-data users in the channel it faces. The rule now leaves out the nets of a macro's clock pins (``clock : true`` in its Liberty view), which serve registers on both sides of every column; the floorplan is unchanged and the list of known misses is empty.
+     - release run r21: the floorplan check passes on the placed design with no listed miss; ``make check-floorplan-mirrored`` (in CI) shows the corrected check failing on the first transpose column mirrored the wrong way (109 of 110 user pins east, pins west)
+   * - D12
+     - The ``coef_`` port registers' input buffers stand up to 107 um from their pins (the pins spread over the west edge, the port registers of ``u_coef_in`` sit in a band of it), where the specification plans a flop next to every port's pin. The port nets carry up to 22.1 fF, which the Liberty views give as the pins' capacitance, and a top's driver takes it as one lumped load where the block's timer sees the shielded RC wire: through the views ``coef_data[45]`` reads 8.8 ps worse in setup and 7.2 ps better in hold than on the block at SS.
+     - low
+     - Not fixed: the views cannot carry a wire's resistance at a pin, and bringing the registers to their pins is a new placement of the layout and a whole run. The views' check bounds the gap (10 ps worse, 8 ps better); the integration notes give the pin capacitance.
+     - views' check of release run r21 (both modes at SS, TT and FF pass), and the record of run r21

@@ -21,8 +21,8 @@ Views
      - ``iqit.lef``
      - outline, signal pins, ``VDD`` and ``VSS`` pins on the M9 straps that the bump pads cover, M1 to M8 blocked over the whole outline and M9 blocked between the supply pins
    * - Timing
-     - ``iqit_slow.lib``, ``iqit_typical.lib``, ``iqit_fast.lib``
-     - port arcs in ``func`` at SS, TT and FF from the extracted layout, each corner written with its own libraries alone
+     - ``iqit_slow.lib``, ``iqit_typical.lib``, ``iqit_fast.lib``; ``iqit_shift_slow.lib``, ``iqit_shift_typical.lib``, ``iqit_shift_fast.lib``
+     - port arcs in ``func`` and in ``shift`` at SS, TT and FF from the extracted layout, each mode and corner written in a session of its own with its own libraries alone; only the ``shift`` views time ``scan_en``, which ``func`` holds at 0
    * - Constraints
      - ``iqit_func.sdc``, ``iqit_shift.sdc``
      - the block's constraints of each mode as the timer holds them on the final layout, with the port budgets as plain delays from the clock pin of one port register (``-reference_pin``) and the reason for each exception in a comment beside it
@@ -51,17 +51,21 @@ Add it to an input delay (the late arrival to ``-max``, the early one to ``-min`
 Take the early arrival at a reset bound's endpoint off the ``-ignore_clock_latency`` bound, and keep your global derates on the block's instance.
 
 ``make views-check`` reads the views back as your top will.
-It builds a small top with one instance of the block, read from the LEF, the slow and fast Liberty views and the hand-off ``func`` SDC, and compares the slack of every port with the block's own on its netlist and SPEF (run r15).
+It builds a small top with one instance of the block, read from the LEF, the Liberty views of one mode at one corner and that mode's hand-off SDC, and compares the slack of every port with the block's own on its netlist and SPEF at the same corner: ``func`` and ``shift``, each at the slow, typical and fast corners (six pairs since release 1.1; the slow and fast ``func`` pairs since run r15).
 It fails when a timed port has no path through the views, or when a port's slack through the views differs from the block's own (without the block's clock reconvergence credit, which a model cannot make) by more than 8 ps for the better or 10 ps for the worse, 50 ps at a reset.
 Run it on the views you receive before you place the block.
+
+The ``coef_`` pins carry up to 22.1 fF in the Liberty views (``coef_data[41]``), because their port registers' input buffers stand up to 107 um inside the block (review finding D12).
+Your driver sees that capacitance as one lumped load, where the block's own timing sees the shielded RC wire, so through the views these ports read up to 8.8 ps worse in setup and 7.2 ps better in hold than on the block at SS (5.5 and 5.2 ps at FF, run r21).
+Leave that hold margin at the ``coef_`` ports, or time them flat with the block's netlist and SPEF.
 
 Placing the block
 -----------------
 
 The outline is 315.58 x 198.18 um (62,541 um2), and the core sits 1.08 um inside it on every side (313.42 x 196.02 um).
 The floorplan sizes the core from the standard-cell area of run r13's routed design (17,513 um2) and the 21,192 um2 of macros at 63% utilization and 1.6:1.
-Runs r16 to r19 were laid out on this outline, and run r13 on a core of 314.06 x 196.56 um.
-The LEF of run r19, the release run, is the reference.
+Runs r16 to r21 were laid out on this outline, and run r13 on a core of 314.06 x 196.56 um.
+The LEF of run r21, the release run of 1.1, is the reference; it has the same outline and pins as that of release 1.0 (run r19).
 
 Place the block unrotated, with the pipe running west to east, so that the streams face their neighbours and the M9 straps run north to south under your bumps.
 
@@ -138,14 +142,14 @@ The limit is 2.5% of the supply on each rail (17.5 mV of 0.70 V at the typical c
 It is the block's share only.
 The drops of the levels add, so the SoC's budget must hold the package, the bumps and any grid of yours on top of these 2.5%.
 The worst ``VSS`` point of run r13, 1.3 mV under the limit, was a clock buffer at the end of a rail stub.
-The flow now moves such buffers next to a rail stack, and run r19 drops 1.70% on ``VDD`` (11.9 mV at a macro clock buffer) and 1.38% on ``VSS`` (9.67 mV at a flop).
+The flow now moves such buffers next to a rail stack, and run r21 drops 1.70% on ``VDD`` (11.9 mV at a macro clock buffer) and 1.38% on ``VSS`` (9.67 mV at a flop).
 
 Clocks
 ------
 
 ``clk`` is the only clock input, 1.4 GHz (714 ps) in functional mode and 200 MHz (5 ns) in shift.
 Balance your tree to the block's insertion at the ``clk`` pin, which is the mean clock arrival over the core domain's flops and SRAM clock pins.
-It is 334.5 ps at SS with 5% OCV, with arrivals from 303.0 to 350.5 ps (run r19's clock check).
+It is 334.5 ps at SS with 5% OCV, with arrivals from 303.0 to 350.5 ps (run r21's clock check, as in r19).
 The port budgets count from that mean arrival, so with your tree balanced to it they apply at the pins.
 
 The block divides ``clk`` by two for its AXI domain (``clk_axi``, 700 MHz), which has no port.
@@ -284,7 +288,7 @@ Scan
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched after placement.
 The stitch cuts the core into 16 stripes from west to east that hold equal numbers of scan flops, so no two chains differ by more than one flop.
 Each chain runs north through the west half of its stripe and back south through its east half, so both of its ends lie near the south edge.
-Run r19 has 16 chains, four of 1,289 flops and twelve of 1,288 (20,612 in all), and its scan flush passed a pattern through every one of them.
+Run r21 has 16 chains, four of 1,289 flops and twelve of 1,288 (20,612 in all), and its scan flush passed a pattern through every one of them.
 The length and flop order of each chain come from the build's chain list (``build/iqit/place/scan_chains.txt``), and the netlist holds the same order.
 
 Hold ``test_mode`` at 1 for the whole scan test, and ``scan_en`` at 1 while shifting and 0 for capture.
@@ -312,13 +316,14 @@ The Liberty views were written with the same model, so every figure that runs th
 The GDS refers to the macros by name only, so the SoC's merge must supply their layout.
 
 The macros' power in the IR-drop check is their Liberty power with the requirements' estimates added (0.5 mW for each 64x64, 1.0 mW for each 64x256 and 1.2 mW for each 256x128 macro).
-Of the 233.7 mW that the check counted in the sustained workload, 193.2 mW is in the macros (run r19), so the drop figures are estimates as well.
+Of the 233.7 mW that the check counted in the sustained workload, 193.2 mW is in the macros (run r21), so the drop figures are estimates as well.
 
 Sign-off status
 ---------------
 
-Release 1.0 is commit ``838c1d8``, signed off by run r19.
-Run r19 built it from a clean clone to GDS and the views, and the whole sign-off run ended in SIGNOFF PASS with an empty pending list.
+Release 1.1 is commit ``8694681``, signed off by run r21.
+Run r21 built it from a clean clone to GDS and the views, and the whole sign-off run ended in SIGNOFF PASS with an empty pending list.
+Release 1.1 has the layout of release 1.0 (commit ``838c1d8``, run r19), and every figure below is as r19 gave it; it adds the ``shift`` timing views.
 The views you receive come from that run.
 
 .. list-table::
@@ -332,43 +337,43 @@ The views you receive come from that run.
    * - Setup at SS, both modes
      - 0 ps
      - +13.8 ps (``func``; ``shift`` +102.1 ps)
-     - r19
+     - r21
    * - Hold at TT and FF, both modes
      - 0 ps
      - +4.9 ps (``shift`` at FF; ``func`` +9.9 ps at FF)
-     - r19
+     - r21
    * - Static IR drop
      - 2.5% per rail
      - 1.70% ``VDD``, 1.38% ``VSS``
-     - r19
+     - r21
    * - DRC
      - no judged marker
      - none judged, 258 rules on a draw of 128 of the 640 windows
-     - r19
+     - r21
    * - ``clk`` skew at SS
      - 60 ps
      - 47.4 ps
-     - r19 clock check
+     - r21 clock check
    * - ``clk`` insertion at SS
      - 380 ps
      - 350.5 ps
-     - r19 clock check
+     - r21 clock check
    * - ``clk_axi`` insertion at SS
      - 450 ps
      - 286.7 ps
-     - r19 clock check
+     - r21 clock check
    * - Scan flush
      - every chain
      - pass, 16 chains of 1,288 or 1,289 flops
-     - r19
+     - r21
    * - Equivalence
      - proof
      - synthesized netlist equal to the RTL, layout netlist equal to the synthesized one
-     - r19
+     - r21
    * - Views read back in a top
      - every timed port
-     - pass at the slow and fast corners
-     - r19
+     - pass, ``func`` and ``shift`` at the slow, typical and fast corners
+     - r21
 
 A proof of the layout netlist straight against the RTL stayed undecided (run r16 layout), so the layout netlist is proved against the synthesized netlist and that one against the RTL.
 
@@ -377,7 +382,7 @@ These were not run:
 - dynamic IR drop, since the check is static,
 - DRC over the whole die of the full layout, since the sign-off deck judges a draw of 128 of the die's 640 windows (the grid alone was checked over the whole die in run r13),
 - DRC and LVS inside the macros, which have no layout,
-- a full proof in the sign-off's own RTL comparison, which rests 1,142 of its 68,742 compare points on random simulation (run r19),
+- a full proof in the sign-off's own RTL comparison, which rests 1,142 of its 68,742 compare points on random simulation (run r21),
 - a top timed with the typical Liberty, and the ``shift`` SDC through a model, since the Liberty abstracts are of ``func`` only.
 
 Outside the block

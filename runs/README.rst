@@ -5,7 +5,8 @@ Each run that decided something has a record beside this table.
 Runs r01 to r09 were made in a working history that was not kept: the commit names in their records are of that history, and the files as they stood after run r09 make up the first commits of this repository.
 Run r10 repeats the full flow at a commit of this repository.
 Runs r17 and r18, whole runs on the release's layout at earlier commits, are recorded in the record of run r19 (``r19-release.rst``).
-``signoff.csv`` is written by the sign-off command's ``--record`` in a whole run that passes (now run r19), and later whole runs are compared with it.
+Run r20, release 1.0 built again after the machine was reset, to read finding D11 on its placement, is recorded in the record of run r21 (``r21-release.rst``).
+``signoff.csv`` is written by the sign-off command's ``--record`` in a whole run that passes (now run r21, which wrote the same figures as r19), and later whole runs are compared with it.
 Figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, with ideal clocks before the clock tree.
 
 .. list-table::
@@ -167,6 +168,24 @@ Figures are at the slow corner (SS) for setup and the fast corner (FF) for hold,
    * - r19
      - ``838c1d8``
      - release 1.0: ``make signoff`` on a clean clone, SIGNOFF PASS
+     - +13.8 (sign-off)
+     - 0
+     - +4.9 (sign-off, shift at FF)
+     - 0
+     - 0 judged markers
+     - 63.1%
+   * - r20
+     - ``838c1d8``
+     - release 1.0 built again on a clean clone to the final stage, views and their check; own checks at place
+     - +8.5 (flow, repaired)
+     - 0
+     - +11.6 (flow, repaired)
+     - 0
+     - 0 (router)
+     - 63.1%
+   * - r21
+     - ``8694681``
+     - release 1.1: ``make signoff`` on a clean clone, SIGNOFF PASS
      - +13.8 (sign-off)
      - 0
      - +4.9 (sign-off, shift at FF)
