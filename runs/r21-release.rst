@@ -8,7 +8,7 @@ It took 76 minutes (4,532 s).
 Run r20 came first: the release 1.0 commit ``838c1d8`` built again on a clean clone to the final stage and its views, on this machine after it was reset, to read finding D11 on the placement of 1.0 before any change.
 Its placed, globally routed, routed and final DEF files are byte for byte those of r21, because 1.1 changes no input of the layout.
 
-The run ended in SIGNOFF PASS with an empty pending list.
+Run r21 ended in SIGNOFF PASS with an empty pending list.
 The ``die_area_um2`` goal passed (62,541 um2, within 62,050 to 63,050), every own check of ``make signoff`` passed, and the floorplan check on the placed design passed every item with no listed miss.
 The goal items of the report read:
 
@@ -83,7 +83,7 @@ What it showed:
 The cause was the check's rule, which counted the users of a clock net that serves every register of the unit, on both sides of every column, and says nothing about where a macro's data and control come from.
 The rule now leaves out the nets of a macro's clock pins, which it finds by ``clock : true`` in the macro's Liberty view (commit ``af23863``), and the list of known misses is empty.
 The floorplan was not changed.
-``make check-floorplan-mirrored``, which CI runs on the placed design, mirrors the first transpose column the wrong way in a copy of the placed DEF and passes only if the check then fails on "macro pins face their users", naming ``g_macro[0]``, and on nothing else; it did (109 of 110 user pins east, pins west), in r21's build and in CI.
+``make check-floorplan-mirrored``, which CI runs on the placed design, mirrors the first transpose column the wrong way in a copy of the placed DEF and passes only if the check then fails on "macro pins face their users", naming ``g_macro[0]``, and on nothing else; it did (109 of 110 user pins east, pins west), on r20's placed design and in CI on the release commit.
 
 User pins of each transpose macro on the same placement (r20 and r21), as the check counts them east and west of the macro's centre; "before" is release 1.0's rule, with the clock net, "after" the rule of 1.1, signal nets only:
 
