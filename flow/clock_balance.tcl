@@ -16,36 +16,25 @@ set balance_step_limit 8
 set balance_skew_budget 50.0
 set balance_count 0
 
-# Clock sinks below a net, through the tree's buffers and optionally the clock gates:
-# {flops macros gates}
+# Read the clock-tree walk
+source [file join [file dirname [file normalize [info script]]] clock_walk.tcl]
+
+# Clock sinks below a net, optionally through the clock gates, as {flops macros gates}
 proc clock_sinks {net {through_gates 0}} {
   set flops {}
   set macros {}
   set gates {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        set pin [string map {\\ {}} [$iterm getName]]
-        if {[string match "ICG*" [$master getName]]} {
-          lappend gates $inst
-          if {$through_gates} {
-            lappend next [[$inst findITerm GCLK] getNet]
-          }
-        } elseif {[$master isBlock]} {
-          lappend macros [get_pins $pin]
-        } elseif {[$master isSequential]} {
-          lappend flops [get_pins $pin]
-        } elseif {[string match "BUF*" [$master getName]]} {
-          lappend next [[$inst findITerm Y] getNet]
-        }
-      }
+  foreach iterm [clock_tree_sinks $net $through_gates] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [string map {\\ {}} [$iterm getName]]
+    if {[string match "ICG*" [$master getName]]} {
+      lappend gates $inst
+    } elseif {[$master isBlock]} {
+      lappend macros [get_pins $pin]
+    } else {
+      lappend flops [get_pins $pin]
     }
-    set nets $next
   }
   list $flops $macros $gates
 }

@@ -8,28 +8,8 @@
 
 set scan_hold_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
 
-# Flops below a clock net, through the tree's buffers
-proc domain_flops {net} {
-  set flops {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isSequential] && ![string match "ICG*" [$master getName]]} {
-          dict set flops $inst 1
-        } elseif {[string match "BUF*" [$master getName]]} {
-          lappend next [[$inst findITerm Y] getNet]
-        }
-      }
-    }
-    set nets $next
-  }
-  return $flops
-}
+# Read the clock-tree walk
+source [file join [file dirname [file normalize [info script]]] clock_walk.tcl]
 
 # Flop that drives a net, through buffers, delay cells and the inverter pairs of timing repair, or NULL
 proc driving_flop {net} {
@@ -55,7 +35,12 @@ proc driving_flop {net} {
 set axi_flops {}
 foreach inst [$block getInsts] {
   if {[string map {\\ {}} [$inst getName]] eq "u_clk_rst/u_clk_mux/u_mux"} {
-    set axi_flops [domain_flops [[$inst findITerm Y] getNet]]
+    foreach iterm [clock_tree_sinks [[$inst findITerm Y] getNet]] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![string match "ICG*" [$master getName]]} {
+        dict set axi_flops [$iterm getInst] 1
+      }
+    }
   }
 }
 if {![dict size $axi_flops]} {

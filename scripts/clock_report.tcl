@@ -29,36 +29,8 @@ proc plain_name {inst} {
   string map {\\ {}} [$inst getName]
 }
 
-# Clock sinks below a net, through the tree's buffers, stopping at clock gates
-proc tree_sinks {net} {
-  set sinks {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master isSequential]} {
-          lappend sinks $iterm
-          continue
-        }
-        set outputs {}
-        foreach pin [$inst getITerms] {
-          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-            lappend outputs [$pin getNet]
-          }
-        }
-        if {[string match "BUF*" [$master getName]] || [string match "INV*" [$master getName]]} {
-          lappend next {*}$outputs
-        }
-      }
-    }
-    set nets $next
-  }
-  return $sinks
-}
+# Read the clock-tree walk
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow clock_walk.tcl]
 
 # Late arrival at the slow corner and slew of a sink's clock pin
 proc sink_timing {iterm} {
@@ -145,12 +117,12 @@ puts $report [format "%-20s %6s %6s %7s %6s %6s %6s %6s %6s %6s" "" "" pins "" "
 set core {}
 foreach gate [lsort -index 0 $gates] {
   lassign $gate unit inst
-  set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+  set sinks [clock_tree_sinks [[$inst findITerm GCLK] getNet]]
   lappend core {*}$sinks
   puts $report [row $unit [measure $sinks]]
 }
 set ungated {}
-foreach iterm [tree_sinks $root_net] {
+foreach iterm [clock_tree_sinks $root_net] {
   set master [[$iterm getInst] getMaster]
   if {[string match "ICG*" [$master getName]] || $iterm eq $divider_pin} continue
   lappend ungated $iterm
@@ -162,7 +134,7 @@ puts $report [row "clk core domain" $core_figures]
 set axi_sinks {}
 set axi_figures [dict create]
 if {$axi_net ne "NULL"} {
-  set axi_sinks [tree_sinks $axi_net]
+  set axi_sinks [clock_tree_sinks $axi_net]
   set axi_figures [measure $axi_sinks]
   puts $report [row "clk_axi" $axi_figures]
 }
