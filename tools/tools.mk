@@ -264,7 +264,7 @@ route: $(ROUTE_DIR)/$(DESIGN).odb
 # routed again. The stage fails on a DRC violation that the router leaves, or on a count it can't read.
 REPAIR_DIR := $(DESIGN_DIR)/repair
 $(eval $(call content_stamp,repair,$(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/$(DESIGN).sdc flow/config.mk flow/route_repair.tcl \
-  flow/clock_balance.tcl flow/scan_hold.tcl,$(NUM_CORES)))
+  flow/clock_balance.tcl flow/scan_hold.tcl flow/clock_walk.tcl,$(NUM_CORES)))
 
 $(REPAIR_DIR)/$(DESIGN).odb: $(DESIGN_DIR)/stamps/repair.inputs
 	$(call stage_start,$(REPAIR_DIR))
