@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Users of macros on a placed or routed layout: for each macro, the cells on its signal nets by pin
-group, by unit and by where they lie against the macro's column and the channels beside it.
-
-The floorplan check's item "macro pins face their users" counts the same user pins (every pin of a
-cell other than a macro on a net that reaches the macro) east and west of the macro's centre; this
-report splits that figure, so that the cause of a miss can be read.
-"""
+"""Users of each macro by pin group, unit and channel."""
 
 import argparse
 import collections
@@ -121,6 +115,8 @@ def main():
             units = collections.Counter()
             registers = collections.Counter()
             west_east = [0, 0]
+
+            # Count the user pins as the floorplan check's pin-side item does, east and west of the centre
             for net in sorted(nets_of[macro][group]):
                 for inst, pin in layout["nets"][net]:
                     if inst in macros or inst == "PIN" or inst not in components or not components[inst]["placed"]:

@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
-"""A bad input for the floorplan check: a copy of a placed DEF with one macro column mirrored the
-wrong way. Every macro that stands at the same x as the named one turns its pin edge to the other
-side (N and FN swap, S and FS swap); nothing else changes, so the users stay where they were."""
+"""Placed DEF with one macro column mirrored the wrong way."""
 
 import argparse
 import re
 import sys
 
+# Mirror about the vertical axis. Only the orientation changes, so the users stay where they were.
 SWAP = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}
 
 
@@ -28,6 +27,7 @@ def main():
         print(f"mirror_column: {args.macro} is not a placed component of {args.def_file}")
         return 1
 
+    # Mirror every macro that stands at the column's x
     flipped = []
 
     def flip(match):
