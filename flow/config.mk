@@ -49,12 +49,18 @@ export MACRO_CHANNEL = 8.64
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Pins
+# Banded interfaces keep their pins this far apart (um), and their port registers in a fence this deep
+# (um) along the band, so that every port register stands within the bound of its pin.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PORT_PIN_PITCH = 0.6
+export PORT_FENCE_DEPTH = 3.0
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/port_fences.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pins_placed.tcl
 export SCAN_CHAINS = 16
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1

@@ -1,25 +1,19 @@
 # Pin sides
 
-# List the ports whose names match any of the patterns
-proc ports_matching {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
-  }
-  return $names
-}
+source [file join [file dirname [info script]] port_bands.tcl]
 
 # Put the streams on the pipe's ends, the AXI slave, clock and resets north and test south
-set_io_pin_constraint -pin_names [ports_matching {coef_*}] -region left:*
-set_io_pin_constraint -pin_names [ports_matching {resid_*}] -region right:*
-set_io_pin_constraint -pin_names [ports_matching {s_axi_* rst_n axi_phase}] -region top:*
+set_io_pin_constraint -pin_names [ports_matching {rst_n axi_phase}] -region top:*
 set_io_pin_constraint -pin_names [ports_matching {scan_* test_mode}] -region bottom:*
+
+# Hold each banded interface to the stretch of edge beside its register fence
+foreach band [port_bands] {
+  lassign $band pattern edge middle
+  set names [ports_matching [list $pattern]]
+  lassign [band_span $edge $middle [llength $names]] start end
+  set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $start $end]
+  puts [format "pins: %-8s %3d pins on the %s edge from %.1f to %.1f um" $pattern [llength $names] $edge $start $end]
+}
 
 # Bring the clock in at the middle of the north edge
 set die [[ord::get_db_block] getDieArea]
