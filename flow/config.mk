@@ -42,7 +42,10 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+# Least channel widths (um): at the die's edge in front of a pin edge, at the die's edge behind a
+# column, where the port fences stand (3 um), and between columns
 export MACRO_EDGE_CHANNEL = 10.8
+export MACRO_BACK_CHANNEL = 4.32
 export MACRO_CHANNEL = 8.64
 
 # Power grid

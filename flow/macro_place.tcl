@@ -119,16 +119,34 @@ if {$channel_count != [llength $channel_units]} {
   error "macro_place: $channel_count channels between the columns, [llength $channel_units] listed"
 }
 
+# Find the channels that a pin edge faces. The others, at the die's edge behind a column, need no room
+# for pin access or hold buffers, and their least width goes to the pass channels.
+set facing {}
+set previous ""
+set gap_index 0
+foreach column $columns insts $column_insts {
+  if {![llength $insts]} continue
+  set side [lindex $column 3]
+  if {[lindex $gaps $gap_index]} {
+    lappend facing [expr {$previous eq "east" || $side eq "west"}]
+  }
+  incr gap_index
+  set previous $side
+}
+lappend facing [expr {$previous eq "east"}]
+
 # Share the free width out so that every channel above its least width holds its cells at the same
 # density. A share of the spare width on top of the least width left the two pass channels at 129%
 # of their area while the edge channels stood under 10%, and global routing crowded the first one.
 set free_width [expr {$core_width - [tcl::mathop::+ {*}$column_widths] - $snap * [llength $column_widths]}]
 set least {}
 set index 0
-foreach units $channel_units {
-  lappend least [expr {$index == 0 || $index == $channel_count - 1 ? $edge_channel : $inner_channel}]
+foreach units $channel_units faced $facing {
+  set width [expr {$index == 0 || $index == $channel_count - 1 ? $edge_channel : $inner_channel}]
+  lappend least [expr {$faced ? $width : $::env(MACRO_BACK_CHANNEL)}]
   incr index
 }
+puts "macro_place: channels faced by pin edges [join $facing {}]"
 if {$free_width < [tcl::mathop::+ {*}$least]} {
   error [format "macro_place: the columns leave %.1f um of channels, %.1f um are needed" $free_width [tcl::mathop::+ {*}$least]]
 }
