@@ -11,7 +11,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 .PHONY: all model bench mutants early ci-bench ci-coverage ci-mutants ci-flow ci-placed ci-routed ci-layout \
-  signoff bumps picture check-floorplan-mirrored
+  signoff bumps picture check-floorplan-mirrored check-floorplan-moved
 
 all: place
 
@@ -55,6 +55,7 @@ ci-placed: place
 	$(MAKE) --no-print-directory -o $(PLACE_DIR)/$(DESIGN).odb early
 	$(MAKE) --no-print-directory -o $(PLACE_DIR)/$(DESIGN).odb check-floorplan
 	$(MAKE) --no-print-directory -o $(PLACE_DIR)/$(DESIGN).odb check-floorplan-mirrored
+	$(MAKE) --no-print-directory -o $(PLACE_DIR)/$(DESIGN).odb check-floorplan-moved
 
 ci-routed: final
 	$(MAKE) --no-print-directory -j 2 equivalence ci-layout
@@ -78,6 +79,24 @@ check-floorplan-mirrored: $(PLACE_DIR)/$(DESIGN).odb
 	    && grep -qx 'floorplan check: 1 failed, [0-9]* listed misses' $(MIRRORED_DIR)/check.log; then \
 	    echo "check-floorplan-mirrored: pass, the check fails the wrongly mirrored column and nothing else"; \
 	  else echo "check-floorplan-mirrored: FAIL, the check did not fail the wrongly mirrored column alone"; exit 1; fi
+
+# The floorplan check on a second bad input: the placed design with one port register moved 40 um along
+# its pin's edge must fail the item "port registers next to their pins" on that port, and only that item
+MOVED_DIR := $(DESIGN_DIR)/checks/moved
+MOVED_PORT := coef_data[0]
+
+check-floorplan-moved: $(PLACE_DIR)/$(DESIGN).odb
+	@rm -rf $(MOVED_DIR) && mkdir -p $(MOVED_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 tests/floorplan/move_register.py --def $(PLACE_DIR)/$(DESIGN).def \
+	  --port '$(MOVED_PORT)' --out $(MOVED_DIR)/$(DESIGN).def
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --def $(MOVED_DIR)/$(DESIGN).def \
+	  --config flow/config.mk --misses flow/floorplan_misses.tsv > $(MOVED_DIR)/check.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|MISS) |^floorplan check:' $(MOVED_DIR)/check.log; \
+	  if [ $$status -ne 0 ] && grep -qF 'FAIL  port registers next to their pins: ' $(MOVED_DIR)/check.log \
+	    && grep -qF "farther: ['$(MOVED_PORT) " $(MOVED_DIR)/check.log \
+	    && grep -qx 'floorplan check: 1 failed, [0-9]* listed misses' $(MOVED_DIR)/check.log; then \
+	    echo "check-floorplan-moved: pass, the check fails the moved port register and nothing else"; \
+	  else echo "check-floorplan-moved: FAIL, the check did not fail the moved port register alone"; exit 1; fi
 
 # Sign-off of the whole block and the project's own checks
 signoff: final

@@ -24,6 +24,17 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 STRAP_GAP = 6.48
 ORIENTATIONS = {"N", "FN"}
 USERS_DECISIVE = 0.7
+# Farthest a port register and the cells between it and its pin may stand from the pin (um, Manhattan),
+# for the interfaces whose ports have a flop next to the pin; the rest are left out with their reason
+PORT_REACH = 10.0
+PORT_INTERFACES = ["coef_*", "resid_*", "s_axi_*", "axi_phase"]
+PORTS_LEFT_OUT = [
+    ("clk", "clock"),
+    ("rst_n", "reset, synchronized inside"),
+    ("s_axi_aresetn", "reset, synchronized inside"),
+    ("scan_*", "shift at 5 ns with 2.0 ns outside"),
+    ("test_mode", "static in every mode"),
+]
 
 
 class Report:
@@ -70,6 +81,7 @@ def read_lefs(lef_dir):
         name = None
         pin = None
         use = None
+        direction = None
         with open(path) as handle:
             for line in handle:
                 words = line.split()
@@ -77,18 +89,27 @@ def read_lefs(lef_dir):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"size": (0.0, 0.0), "class": "", "pin_x": []}
+                    masters[name] = {"size": (0.0, 0.0), "class": "", "pin_x": [], "inputs": set(),
+                                     "outputs": set(), "clocked": False}
                 elif name and words[0] == "SIZE":
                     masters[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and words[0] == "CLASS":
                     masters[name]["class"] = " ".join(w for w in words[1:] if w != ";")
                 elif name and words[0] == "PIN":
-                    pin, use = words[1], "SIGNAL"
+                    pin, use, direction = words[1], "SIGNAL", None
+                elif name and pin and words[0] == "DIRECTION":
+                    direction = words[1]
                 elif name and pin and words[0] == "USE":
                     use = words[1]
                 elif name and pin and words[0] == "RECT" and use in ("SIGNAL", "CLOCK"):
                     masters[name]["pin_x"].append((float(words[1]) + float(words[3])) / 2)
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    if use == "CLOCK":
+                        masters[name]["clocked"] = True
+                    elif use == "SIGNAL" and direction == "INPUT":
+                        masters[name]["inputs"].add(pin)
+                    elif use == "SIGNAL" and direction == "OUTPUT":
+                        masters[name]["outputs"].add(pin)
                     pin = None
     return masters
 
@@ -300,12 +321,19 @@ def check_macros(report, layout, masters, settings, core, lib_dir):
     clashes = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlaps(boxes[a], boxes[b])]
     report.check("macro overlap", not clashes, f"{len(clashes)} pairs" + (f", such as {clashes[0]}" if clashes else ""))
 
-    near_edge = [f"{n} {min(b[0] - core[0], core[2] - b[2], b[1] - core[1], core[3] - b[3]):.2f} um"
-                 for n, b in boxes.items()
-                 if b[0] - core[0] < edge_channel - 0.01 or core[2] - b[2] < edge_channel - 0.01
-                 or b[1] - core[1] < edge_channel - 0.01 or core[3] - b[3] < edge_channel - 0.01]
-    report.check("pin edge channels of the die", not near_edge,
-                 f"no macro within {edge_channel} um of the core edge" + (f", but {near_edge[:3]}" if near_edge else ""))
+    # A pin edge facing the die's edge keeps the edge channel from it, a column's back the narrower one
+    back_channel = float(settings["MACRO_BACK_CHANNEL"])
+    near_edge = []
+    for name, b in boxes.items():
+        side = pin_edge(macros[name], masters)
+        gaps = {"west": (b[0] - core[0], edge_channel if side == "west" else back_channel),
+                "east": (core[2] - b[2], edge_channel if side == "east" else back_channel),
+                "south": (b[1] - core[1], edge_channel), "north": (core[3] - b[3], edge_channel)}
+        near_edge += [f"{name} {gap:.2f} um from the {edge} edge, {least} um needed"
+                      for edge, (gap, least) in gaps.items() if gap < least - 0.01]
+    report.check("channels at the die's edge", not near_edge,
+                 f"{edge_channel} um before a pin edge, {back_channel} um behind a column"
+                 + (f", but {near_edge[:3]}" if near_edge else ""))
 
     blocked = []
     for name, box in boxes.items():
@@ -406,6 +434,96 @@ def check_pins(report, layout):
     report.check("clock pin", clock is not None and abs(clock[0] - middle) <= 0.05 * (die[2] - die[0])
                  and sides.get("clk") == "north",
                  f"clk at x {clock[0] if clock else 'none'}, middle of the north edge {middle:.1f}")
+
+
+def centre(component, masters):
+    box = outline(component, masters)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def port_path(name, layout, masters):
+    """Cells from a port to its register: through buffers and inverters, and for an input through one
+    gate more where that gate loads at most two registers (a hold enable)."""
+    components = layout["components"]
+    nets_of = layout["nets_of"]
+    net_of_pin = layout["net_of_pin"]
+
+    def kind(inst):
+        master = masters[components[inst]["master"]]
+        if master["class"].startswith("BLOCK"):
+            return "macro"
+        if master["clocked"]:
+            return "register"
+        if len(master["inputs"]) == 1 and len(master["outputs"]) == 1:
+            return "repeater"
+        return "gate"
+
+    def is_output(inst, pin):
+        return pin in masters[components[inst]["master"]]["outputs"]
+
+    connections = layout["nets"].get(name, [])
+    input_port = not any(inst != "PIN" and is_output(inst, pin) for inst, pin in connections)
+    cells, todo = [], [name]
+    while todo:
+        net = todo.pop()
+        for inst, pin in layout["nets"].get(net, []):
+            if inst == "PIN" or is_output(inst, pin) == input_port or inst in cells or kind(inst) == "macro":
+                continue
+            cells.append(inst)
+            if kind(inst) == "repeater":
+                todo += [n for p, n in nets_of[inst].items() if is_output(inst, p) == input_port]
+    if input_port:
+        for gate in [c for c in cells if kind(c) == "gate"]:
+            registers = [inst for out in masters[components[gate]["master"]]["outputs"]
+                         for inst, pin in layout["nets"].get(net_of_pin.get((gate, out)), [])
+                         if inst != "PIN" and kind(inst) == "register" and not is_output(inst, pin)]
+            if len(registers) <= 2:
+                cells += registers
+    return input_port, cells
+
+
+def index_nets(layout):
+    layout["nets_of"] = {}
+    layout["net_of_pin"] = {}
+    for net, connections in layout["nets"].items():
+        for inst, pin in connections:
+            if inst != "PIN":
+                layout["nets_of"].setdefault(inst, {})[pin] = net
+                layout["net_of_pin"][(inst, pin)] = net
+
+
+def check_ports(report, layout, masters):
+    index_nets(layout)
+    far, missing, unloaded, rows = [], [], [], {}
+    for name, pin in sorted(layout["pins"].items()):
+        base = name.split("[")[0]
+        if pin["special"] or not any(fnmatch.fnmatch(base, p) for p in PORT_INTERFACES):
+            continue
+        input_port, cells = port_path(name, layout, masters)
+        placed = [c for c in cells if layout["components"][c]["placed"]]
+        if not cells:
+            unloaded.append(name)
+            continue
+        if len(placed) < len(cells) or pin["at"] is None:
+            missing.append(name)
+            continue
+        distance = max(abs(x - pin["at"][0]) + abs(y - pin["at"][1])
+                       for x, y in (centre(layout["components"][c], masters) for c in placed))
+        interface = next(p for p in PORT_INTERFACES if fnmatch.fnmatch(base, p))
+        rows.setdefault(interface, []).append((distance, name))
+        if distance > PORT_REACH:
+            far.append(f"{name} {distance:.1f} um")
+    for interface, distances in rows.items():
+        distances.sort()
+        report.note(f"{interface:10s} {len(distances):3d} ports, port register at median "
+                    f"{distances[len(distances) // 2][0]:.1f} um, farthest {distances[-1][0]:.1f} um ({distances[-1][1]})")
+    if unloaded:
+        report.note(f"{len(unloaded)} inputs load no cell: {', '.join(unloaded)}")
+    for pattern, reason in PORTS_LEFT_OUT:
+        report.note(f"{pattern:10s} left out: {reason}")
+    report.check("port registers next to their pins", not far and not missing and rows,
+                 f"{sum(len(d) for d in rows.values())} ports within {PORT_REACH:.0f} um"
+                 + (f", farther: {far[:4]}" if far else "") + (f", no placed register: {missing[:4]}" if missing else ""))
 
 
 def check_scan(report, layout, settings):
@@ -568,6 +686,7 @@ def main():
     core = check_outline(report, layout, masters, settings, args.stage)
     check_macros(report, layout, masters, settings, core, args.lib_dir)
     check_pins(report, layout)
+    check_ports(report, layout, masters)
     check_scan(report, layout, settings)
     check_grid(report, layout, masters)
     report.unseen_misses()
