@@ -117,7 +117,8 @@ $(FLOOR_DIR)/$(DESIGN).odb: $(DESIGN_DIR)/stamps/floorplan.inputs
 floorplan: $(FLOOR_DIR)/$(DESIGN).odb
 
 PLACE_DIR := $(DESIGN_DIR)/place
-PLACE_HOOKS := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl
+PLACE_HOOKS := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/port_bands.tcl flow/port_fences.tcl flow/pins_placed.tcl \
+  flow/place_repair.tcl
 $(eval $(call content_stamp,place,$(FLOOR_DIR)/$(DESIGN).odb $(FLOOR_DIR)/$(DESIGN).sdc $(PLACE_HOOKS),$(NUM_CORES)))
 
 $(PLACE_DIR)/$(DESIGN).odb: $(DESIGN_DIR)/stamps/place.inputs
