@@ -3,16 +3,16 @@
 source [file join [file dirname [info script]] port_bands.tcl]
 
 # Put the streams on the pipe's ends, the AXI slave, clock and resets north and test south
-set_io_pin_constraint -pin_names [ports_matching {rst_n axi_phase}] -region top:*
+set_io_pin_constraint -pin_names [ports_matching {rst_n}] -region top:*
 set_io_pin_constraint -pin_names [ports_matching {scan_* test_mode}] -region bottom:*
 
 # Hold each banded interface to the stretch of edge beside its register fence
 foreach band [port_bands] {
-  lassign $band pattern edge middle
-  set names [ports_matching [list $pattern]]
+  lassign $band label patterns edge middle
+  set names [ports_matching $patterns]
   lassign [band_span $edge $middle [llength $names]] start end
   set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $start $end]
-  puts [format "pins: %-8s %3d pins on the %s edge from %.1f to %.1f um" $pattern [llength $names] $edge $start $end]
+  puts [format "pins: %-6s %3d pins on the %s edge from %.1f to %.1f um" $label [llength $names] $edge $start $end]
 }
 
 # Bring the clock in at the middle of the north edge

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] pins.tcl]
 set block [ord::get_db_block]
 set moved 0
 foreach band [port_bands] {
-  foreach name [ports_matching [list [lindex $band 0]]] {
+  foreach name [ports_matching [lindex $band 1]] {
     set cells [port_cells [$block findBTerm $name]]
     set register ""
     set group "NULL"

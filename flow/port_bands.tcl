@@ -1,13 +1,14 @@
 # Port bands
 
 # Interfaces whose data ports stand in a band of one edge, with their registers fenced beside it:
-# port pattern, edge, and the band's middle as a share of the edge from its south or west end. The
-# AXI band keeps clear of the clock pin at the middle of the north edge.
+# name, port patterns, edge, and the band's middle as a share of the edge from its south or west end.
+# The AXI band keeps clear of the clock pin at the middle of the north edge, and takes axi_phase, which
+# the SoC's AXI side reads.
 proc port_bands {} {
   return {
-    {coef_*  left  0.50}
-    {resid_* right 0.50}
-    {s_axi_* top   0.15}
+    {coef  {coef_*}              left  0.50}
+    {resid {resid_*}             right 0.50}
+    {axi   {s_axi_* axi_phase}   top   0.15}
   }
 }
 

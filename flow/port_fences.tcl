@@ -11,8 +11,8 @@ set depth [expr {round($::env(PORT_FENCE_DEPTH) * $dbu)}]
 # placed against a first placement that has no timing aim, and the placement after it starts again
 # from the middle, so without the fence the registers drift towards their loads and away from the pins.
 foreach band [port_bands] {
-  lassign $band pattern edge middle
-  set names [ports_matching [list $pattern]]
+  lassign $band label patterns edge middle
+  set names [ports_matching $patterns]
   lassign [band_span $edge $middle [llength $names]] start end
   set start [expr {round($start * $dbu)}]
   set end [expr {round($end * $dbu)}]
@@ -30,7 +30,6 @@ foreach band [port_bands] {
   }
   set cells [lsort -unique $cells]
 
-  set label [string trimright $pattern *_]
   set region [odb::dbRegion_create $block ${label}_ports]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region {*}$box
@@ -43,8 +42,8 @@ foreach band [port_bands] {
   }
   lassign $box x_low y_low x_high y_high
   set box_area [expr {double($x_high - $x_low) * ($y_high - $y_low) / $dbu / $dbu}]
-  puts [format "port_fences: %-8s %3d ports, %3d cells (%.1f um2) in %.2f x %.2f um at (%.2f, %.2f), %.0f%% full" \
-    $pattern [llength $names] [llength $cells] $area [expr {double($x_high - $x_low) / $dbu}] \
+  puts [format "port_fences: %-6s %3d ports, %3d cells (%.1f um2) in %.2f x %.2f um at (%.2f, %.2f), %.0f%% full" \
+    $label [llength $names] [llength $cells] $area [expr {double($x_high - $x_low) / $dbu}] \
     [expr {double($y_high - $y_low) / $dbu}] [expr {double($x_low) / $dbu}] [expr {double($y_low) / $dbu}] \
     [expr {100.0 * $area / $box_area}]]
 }
