@@ -282,9 +282,11 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 report_clock_skew -setup -digits 1
 
-# Repair setup and hold at both corners, then legalize
+# Repair setup and hold at both corners, buffer the hold cells that break their slew limit, then legalize
 estimate_parasitics -placement
 repair_timing_helper
+source [file join [file dirname $::env(POST_CTS_TCL)] hold_slew.tcl]
+buffer_hold_slew $::env(REPORTS_DIR)/cts_hold_slew.rpt
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_rails.tcl]
 detailed_placement
 check_placement -verbose

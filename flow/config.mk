@@ -76,6 +76,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# Buffer after a hold cell that breaks its slew limit
+export HOLD_SLEW_BUFFER = BUFx4_ASAP7_75t_R
 # Each macro's clock is aimed this far (ps) ahead of the flops that drive its inputs, to cover most of
 # the macros' input hold without spending the skew budget.
 export MACRO_CLOCK_LEAD = 30

@@ -60,6 +60,8 @@ source [file join [file dirname [file normalize [info script]]] scan_hold.tcl]
 print_slack balanced
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source [file join [file dirname [file normalize [info script]]] hold_slew.tcl]
+buffer_hold_slew $out/hold_slew.rpt
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
