@@ -161,7 +161,7 @@ CTS_DIR := $(DESIGN_DIR)/cts
 CTS_BUFFERS ?= BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 CTS_ARGS ?= -buf_list {$(CTS_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L -no_inverters -no_gate_clones \
   -max_skew 30 -max_slew 55
-CTS_HOOKS := flow/config.mk flow/clock_tree.tcl flow/clock_repair.tcl flow/clock_rails.tcl $(FLOW_SDC) constraints/iqit_func.sdc
+CTS_HOOKS := flow/config.mk flow/clock_tree.tcl flow/clock_repair.tcl flow/clock_rails.tcl flow/hold_slew.tcl $(FLOW_SDC) constraints/iqit_func.sdc
 $(eval $(call content_stamp,cts,$(PLACE_DIR)/$(DESIGN).odb $(PLACE_DIR)/$(DESIGN).sdc $(CTS_HOOKS),$(NUM_CORES) $(CTS_ARGS)))
 
 $(CTS_DIR)/$(DESIGN).odb: $(DESIGN_DIR)/stamps/cts.inputs
@@ -265,7 +265,7 @@ route: $(ROUTE_DIR)/$(DESIGN).odb
 # routed again. The stage fails on a DRC violation that the router leaves, or on a count it can't read.
 REPAIR_DIR := $(DESIGN_DIR)/repair
 $(eval $(call content_stamp,repair,$(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/$(DESIGN).sdc flow/config.mk flow/route_repair.tcl \
-  flow/clock_balance.tcl flow/scan_hold.tcl flow/clock_walk.tcl,$(NUM_CORES)))
+  flow/clock_balance.tcl flow/scan_hold.tcl flow/clock_walk.tcl flow/hold_slew.tcl,$(NUM_CORES)))
 
 $(REPAIR_DIR)/$(DESIGN).odb: $(DESIGN_DIR)/stamps/repair.inputs
 	$(call stage_start,$(REPAIR_DIR))
