@@ -47,7 +47,7 @@ GLOBAL_PLACEMENT_ARGS="-random_seed $seed" make groute NUM_CORES=4 > "$work/buil
 stage=$work/build/iqit
 placed=$(awk '/^place_repair: repair/ { print $4 }' "$stage/place/repair.log")
 hold=$(awk '/^fast/ { print $4 }' "$stage/place/summary.rpt")
-overflow=$(awk '{ print $2 }' "$stage/groute/overflow.rpt" 2>/dev/null || echo "not reached")
+overflow=$(awk '{ print $2 }' "$stage/groute/overflow.rpt" 2>/dev/null || echo "none, the stage stopped (build.log)")
 wire=$(awk '/GRT-0018/ { value = $5 } END { print value }' "$work/build/iqit/orfs/logs/asap7/iqit/base/5_1_grt.log" 2>/dev/null || true)
 routed=$(awk '/^slow/ { setup = $4 } /^fast/ { hold = $4 } END { if (setup != "") print setup " / " hold }' "$stage/groute/summary.rpt" 2>/dev/null || true)
 spread=$(cd "$repo" && python3 scripts/unit_spread.py --def "$stage/place/iqit.def" \
