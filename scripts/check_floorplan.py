@@ -497,7 +497,8 @@ def check_ports(report, layout, masters):
     far, missing, unloaded, rows = [], [], [], {}
     for name, pin in sorted(layout["pins"].items()):
         base = name.split("[")[0]
-        if pin["special"] or not any(fnmatch.fnmatch(base, p) for p in PORT_INTERFACES):
+        if pin["special"] or any(fnmatch.fnmatch(base, p) for p, _ in PORTS_LEFT_OUT) \
+                or not any(fnmatch.fnmatch(base, p) for p in PORT_INTERFACES):
             continue
         input_port, cells = port_path(name, layout, masters)
         placed = [c for c in cells if layout["components"][c]["placed"]]
