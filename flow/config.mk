@@ -52,10 +52,10 @@ export MACRO_CHANNEL = 8.64
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Pins
-# Banded interfaces keep their pins this far apart (um), and their port registers in a fence this deep
-# (um) along the band, so that every port register stands within the bound of its pin.
+# A banded interface's stretch of edge is this long for each of its pins (um), and its port registers
+# stand in a fence this deep along it (um), so that every port register is within the bound of its pin.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export PORT_PIN_PITCH = 0.6
+export PORT_BAND_PER_PIN = 0.6
 export PORT_FENCE_DEPTH = 3.0
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

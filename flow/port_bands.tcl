@@ -39,7 +39,7 @@ proc band_span {edge middle count} {
     set low [expr {double([$die xMin]) / $dbu}]
     set high [expr {double([$die xMax]) / $dbu}]
   }
-  set length [expr {$count * $::env(PORT_PIN_PITCH)}]
+  set length [expr {$count * $::env(PORT_BAND_PER_PIN)}]
   set centre [expr {$low + $middle * ($high - $low)}]
   set start [expr {max($low, $centre - $length / 2)}]
   return [list $start [expr {min($high, $start + $length)}]]
