@@ -523,7 +523,8 @@ def check_ports(report, layout, masters):
     for pattern, reason in PORTS_LEFT_OUT:
         report.note(f"{pattern:10s} left out: {reason}")
     report.check("port registers next to their pins", not far and not missing and rows,
-                 f"{sum(len(d) for d in rows.values())} ports within {PORT_REACH:.0f} um"
+                 f"{sum(len(d) for d in rows.values()) - len(far)} of {sum(len(d) for d in rows.values())} "
+                 f"ports within {PORT_REACH:.0f} um"
                  + (f", farther: {far[:4]}" if far else "") + (f", no placed register: {missing[:4]}" if missing else ""))
 
 
