@@ -31,6 +31,9 @@ GROUPS = [
     ("clipped output queue", r"/queue_"),
 ]
 
+# Data interfaces whose port nets are measured, by name prefix
+PORT_INTERFACES = ("coef_", "resid_", "s_axi_")
+
 # The macros' LEF leaves their clock pins as signals
 MACRO_CLOCK_PINS = {"clk", "wclk", "rclk"}
 SKIPPED_CLASSES = ("CORE SPACER", "CORE WELLTAP")
@@ -217,6 +220,23 @@ def main():
     rows = [[u, f"{inside[u] / 1000:.2f}", f"{between[u] / 1000:.2f}", f"{100 * share[u] / total:.1f}"]
             for u, _ in share.most_common() if share[u] >= 0.001 * total]
     table("HPWL by unit (mm; between: nets that join it to other units)", ["unit", "inside", "between", "% of block"], rows)
+
+    # Measure each data port's net from its pin to the centre of the farthest cell on it
+    rows = []
+    for interface in PORT_INTERFACES:
+        reach = []
+        for net, connections in layout["nets"].items():
+            ports = [p for i, p in connections if i == "PIN" and p.startswith(interface)]
+            placed = [i for i, _ in connections if i in centre]
+            if ports and placed and layout["pins"][ports[0]]["at"]:
+                px, py = layout["pins"][ports[0]]["at"]
+                reach.append((max(abs(centre[i][0] - px) + abs(centre[i][1] - py) for i in placed), ports[0]))
+        if not reach:
+            print(f"unit_spread: no placed net of a {interface} port")
+            return 1
+        reach.sort()
+        rows.append([interface, len(reach), f"{reach[len(reach) // 2][0]:.1f}", f"{reach[-1][0]:.1f}", reach[-1][1]])
+    table("Port nets, pin to the farthest cell on the net (um)", ["ports", "nets", "median", "farthest", "port"], rows)
 
     # Take the columns' bounds and pin edges from the macros
     def column(unit):
