@@ -6,7 +6,8 @@ Runs r01 to r09 were made in a working history that was not kept: the commit nam
 Run r10 repeats the full flow at a commit of this repository.
 Runs r17 and r18, whole runs on the release's layout at earlier commits, are recorded in the record of run r19 (``r19-release.rst``).
 Run r20, release 1.0 built again after the machine was reset, to read finding D11 on its placement, is recorded in the record of run r21 (``r21-release.rst``).
-``signoff.csv`` is written by the sign-off command's ``--record`` in a whole run that passes (now run r21, which wrote the same figures as r19), and later whole runs are compared with it.
+Run r22, the trial placements for release 1.2, and run r23, a first build of the release commit whose sign-off run failed while the disk was full, are recorded in the record of run r24 (``r24-release.rst``).
+``signoff.csv`` is written by the sign-off command's ``--record`` in a whole run that passes (now run r24; r21 wrote the same figures as r19), and later whole runs are compared with it.
 Figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, with ideal clocks before the clock tree.
 
 .. list-table::
@@ -192,3 +193,30 @@ Figures are at the slow corner (SS) for setup and the fast corner (FF) for hold,
      - 0
      - 0 judged markers
      - 63.1%
+   * - r22
+     - ``9515383``, ``3a756cb`` and trials on it
+     - floorplan trials to global route, three draws of the placer for 1.1 and the adopted floorplan (figures in the record of r24)
+     - +12.7 (flow, placed, adopted floorplan at seed 1)
+     - 
+     - -16.8 (flow, placed, before hold repair)
+     - 0
+     - not routed
+     - 
+   * - r23
+     - ``76cbce8``
+     - release 1.2 candidate: ``make signoff`` on a clean clone; flow, views and own checks passed, sign-off FAIL on ``mutants`` and ``drc`` while the disk was full (logs lost)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 63.0%
+   * - r24
+     - ``76cbce8``
+     - release 1.2: ``make signoff`` on a clean clone, SIGNOFF PASS
+     - +17.6 (sign-off)
+     - 0
+     - +8.6 (sign-off, func and shift at FF)
+     - 0
+     - 0 judged markers
+     - 63.0%

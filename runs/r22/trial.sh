@@ -1,11 +1,11 @@
 #!/bin/bash
 # Placement trial
 
-# Usage: runs/r22/trial.sh NAME COMMIT SEED VARIANT OUT
-# Clones this repository at COMMIT into OUT/NAME, applies VARIANT, builds to global route at four
-# threads with the placer drawn from SEED, and prints the figures the record's trial table gives.
-# SYNTH_FROM may name a build folder (holding iqit/synth and iqit/stamps) whose netlist is reused.
 set -euo pipefail
+if [ $# -ne 5 ]; then
+  echo "usage: runs/r22/trial.sh NAME COMMIT SEED VARIANT OUT (SYNTH_FROM=BUILD reuses that build's netlist)"
+  exit 2
+fi
 name=$1 commit=$2 seed=$3 variant=$4 out=$5
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../.." && pwd)
