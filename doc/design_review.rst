@@ -3,7 +3,7 @@ Azuma-IQIT design review
 
 The plan was reviewed for faults before design work, and its specification again once written.
 Findings R1 to R10 concern operation, limits and mode changes, B1 to B5 the budgets, and C1 to C6 come from the second review.
-D1 to D9 come from a review of the design that run r13 signed off, D10 from the sign-off run that followed it, D11 from CI on release 1.0, and D12 from reading the views' check of release 1.0 for release 1.1.
+D1 to D9 come from a review of the design that run r13 signed off, D10 from the sign-off run that followed it, D11 from CI on release 1.0, D12 from reading the views' check of release 1.0 for release 1.1, D13 from reading the placement of release 1.1, and D14 from a sign-off of a candidate layout for release 1.2.
 Each row gives the failing case, its severity, the fix made to the plan or specification, and the test or run that covers it.
 A cover marked "not yet run" has no result yet.
 
@@ -179,5 +179,15 @@ A cover marked "not yet run" has no result yet.
    * - D12
      - The ``coef_`` port registers' input buffers stand up to 107 um from their pins (the pins spread over the west edge, the port registers of ``u_coef_in`` sit in a band of it), where the specification plans a flop next to every port's pin. The port nets carry up to 22.1 fF, which the Liberty views give as the pins' capacitance, and a top's driver takes it as one lumped load where the block's timer sees the shielded RC wire: through the views ``coef_data[45]`` reads 8.8 ps worse in setup and 7.2 ps better in hold than on the block at SS.
      - low
-     - Not fixed: the views cannot carry a wire's resistance at a pin, and bringing the registers to their pins is a new placement of the layout and a whole run. The views' check bounds the gap (10 ps worse, 8 ps better); the integration notes give the pin capacitance.
-     - views' check of release run r21 (both modes at SS, TT and FF pass), and the record of run r21
+     - Fixed in release 1.2. The pins had been placed against the first placement, which has no timing aim, and the timed placement started again and pulled ``u_coef_in`` towards its loads. Each data interface now has a band of its edge; its port registers, found by query, stand in a 3 um fence along the band, and the pins are placed again after the timed placement, against their registers. The specification bounds the distance at 10 um and the floorplan check judges it.
+     - release run r24: on the placed design the farthest port register is 4.0 um from its pin (``coef_``), 4.2 um (``resid_``) and 5.2 um (``s_axi_``); the ``coef_`` pins carry 1.16 fF at most, and through the views the ``coef_`` inputs read within 0.1 ps of the block; ``make check-floorplan-moved`` (in CI) fails the check on a register moved 40 um
+   * - D13
+     - Each pass's logic runs along a full-width strip of the core instead of standing beside its matrices: on release 1.1's placement 49% of pass 1's cell area and 58% of pass 2's lie outside the span from their neighbouring columns to the middle of the transpose, pass 1 takes part of pass 2's pin channel and pass 2 of pass 1's, and the nets that touch those cells carry 26% of the block's HPWL. The channel sizing left both pass channels 95% full of their pass's area, against a placement density of 0.60.
+     - medium
+     - Partly fixed in release 1.2. The edge channels behind a column face no pin edge and are held to 4.32 um instead of 10.8 um, which widens the pass channels from 24.4 to 29.0 um and cures an overflow in front of the pass-1 matrices. Placement regions for the passes, a higher placement density and columns on the south side were tried and not taken (run r22): regions act as fences for every other cell and cost 81 to 310 ps of placed setup, and the south columns missed the clock insertion target.
+     - trial runs r22 (three draws each of 1.1 and the fix) and release run r24: 51% of pass 1's area and 48% of pass 2's still lie outside their spans, with 23.7% of the block's HPWL on the nets that touch them; signal HPWL 1,055.5 mm against 1,110.4 mm in r21
+   * - D14
+     - Hold repair in the clock-tree stage hung an ``HB1xp67`` delay cell on the table write bus, driving an LFNST and a pass-1 macro pin 50 um apart at 471 ps of slew at SS against the 320 ps limit, and the sign-off electrical check failed a candidate layout of release 1.2.
+     - high
+     - After hold repair in the clock-tree and repair stages, each hold cell that breaks its slew limit gets a ``BUFx4_ASAP7_75t_R`` after it, which keeps its delay for hold. A general ``repair_design`` pass there was tried and made the ``rst_n`` recovery path to ``resid_valid`` miss by 144.8 ps.
+     - release run r24: 7 hold cells buffered after the tree, none after routing, and sign-off's electrical check passes

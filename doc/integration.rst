@@ -55,46 +55,58 @@ It builds a small top with one instance of the block, read from the LEF, the Lib
 It fails when a timed port has no path through the views, or when a port's slack through the views differs from the block's own (without the block's clock reconvergence credit, which a model cannot make) by more than 8 ps for the better or 10 ps for the worse, 50 ps at a reset.
 Run it on the views you receive before you place the block.
 
-The ``coef_`` pins carry up to 22.1 fF in the Liberty views (``coef_data[41]``), because their port registers' input buffers stand up to 107 um inside the block (review finding D12).
-Your driver sees that capacitance as one lumped load, where the block's own timing sees the shielded RC wire, so through the views these ports read up to 8.8 ps worse in setup and 7.2 ps better in hold than on the block at SS (5.5 and 5.2 ps at FF, run r21).
-Leave that hold margin at the ``coef_`` ports, or time them flat with the block's netlist and SPEF.
+Every data port's register stands within 10 um of its pin since release 1.2, so the port nets are short and the Liberty views give the ``coef_`` inputs 0.53 fF of pin capacitance at the median and 1.16 fF at most (``coef_data[39]``), against up to 22.1 fF in release 1.1 (review finding D12).
+Through the views every data port reads within 0.6 ps of the block at each corner, in both modes (run r24).
+The reset ports read worse through the views than on the block, by 19.9 ps at ``rst_n`` and up to 49.2 ps at ``s_axi_aresetn`` (``func`` at SS), against the check's bound of 50 ps at a reset, so the views are pessimistic there.
 
 Placing the block
 -----------------
 
 The outline is 315.58 x 198.18 um (62,541 um2), and the core sits 1.08 um inside it on every side (313.42 x 196.02 um).
 The floorplan sizes the core from the standard-cell area of run r13's routed design (17,513 um2) and the 21,192 um2 of macros at 63% utilization and 1.6:1.
-Runs r16 to r21 were laid out on this outline, and run r13 on a core of 314.06 x 196.56 um.
-The LEF of run r21, the release run of 1.1, is the reference; it has the same outline and pins as that of release 1.0 (run r19).
+Runs r16 to r24 were laid out on this outline, and run r13 on a core of 314.06 x 196.56 um.
+The LEF of run r24, the release run of 1.2, is the reference.
+It has the outline of releases 1.0 and 1.1, but its signal pins moved: each interface now stands in a band of its edge beside its port registers.
 
 Place the block unrotated, with the pipe running west to east, so that the streams face their neighbours and the M9 straps run north to south under your bumps.
 
-.. list-table:: Pins by side
+.. list-table:: Pins by side (run r24, um from the die's south or west edge)
    :header-rows: 1
-   :widths: 10 60 10 20
+   :widths: 10 44 8 8 30
 
    * - Side
      - Ports
      - Pins
      - Layer
+     - Where
    * - west
      - ``coef_valid``, ``coef_ready``, ``coef_data[63:0]``, ``coef_first``, ``coef_last``, ``coef_desc[33:0]``
      - 102
      - M4
+     - y 100.6 to 129.6, in a band of 68.5 to 129.7
    * - east
      - ``resid_valid``, ``resid_ready``, ``resid_data[63:0]``, ``resid_first``, ``resid_last``
      - 68
      - M4
+     - y 78.8 to 118.0, in a band of 78.7 to 119.5
    * - north
-     - ``s_axi_*`` (114), ``clk``, ``rst_n``, ``s_axi_aresetn``, ``axi_phase``
-     - 118
+     - ``s_axi_*`` (115, with ``s_axi_aresetn``) and ``axi_phase``
+     - 116
      - M5
+     - x 12.6 to 82.0, in a band of 12.5 to 82.1 (``axi_phase`` at 52.9)
+   * - north
+     - ``clk``, ``rst_n``
+     - 2
+     - M5
+     - ``clk`` at x 155.8, within 2 um of the middle of the edge, and ``rst_n`` at x 60.8
    * - south
      - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``
      - 34
      - M5
+     - spread along the edge
 
-``clk`` lies within 2 um of the middle of the north edge.
+The bands are fixed by the floorplan scripts, so a later release keeps each interface within its band, while the pins' order and places within the band follow the port registers and can change between layouts.
+Take the pin places from the LEF that comes with each release.
 
 The block uses every metal layer up to M9.
 Signals route on M2 to M7, and clocks on M4 to M7.
@@ -142,18 +154,18 @@ The limit is 2.5% of the supply on each rail (17.5 mV of 0.70 V at the typical c
 It is the block's share only.
 The drops of the levels add, so the SoC's budget must hold the package, the bumps and any grid of yours on top of these 2.5%.
 The worst ``VSS`` point of run r13, 1.3 mV under the limit, was a clock buffer at the end of a rail stub.
-The flow now moves such buffers next to a rail stack, and run r21 drops 1.70% on ``VDD`` (11.9 mV at a macro clock buffer) and 1.38% on ``VSS`` (9.67 mV at a flop).
+The flow now moves such buffers next to a rail stack, and run r24 drops 1.78% on ``VDD`` (12.4 mV at a macro clock buffer) and 1.32% on ``VSS`` (9.23 mV at a cell of pass 2).
 
 Clocks
 ------
 
 ``clk`` is the only clock input, 1.4 GHz (714 ps) in functional mode and 200 MHz (5 ns) in shift.
 Balance your tree to the block's insertion at the ``clk`` pin, which is the mean clock arrival over the core domain's flops and SRAM clock pins.
-It is 334.5 ps at SS with 5% OCV, with arrivals from 303.0 to 350.5 ps (run r21's clock check, as in r19).
+It is 337.4 ps at SS with 5% OCV, with arrivals from 300.5 to 350.2 ps (run r24's clock check; 334.5 ps in releases 1.0 and 1.1).
 The port budgets count from that mean arrival, so with your tree balanced to it they apply at the pins.
 
 The block divides ``clk`` by two for its AXI domain (``clk_axi``, 700 MHz), which has no port.
-Its flops see ``clk_axi`` from 282.9 to 286.7 ps after the ``clk`` pin (same run).
+Its flops see ``clk_axi`` from 266.2 to 270.0 ps after the ``clk`` pin (same run).
 Because ``clk_axi`` has no port, the Liberty views give the AXI ports' arcs against ``clk``.
 Time them in your top against ``clk`` over two cycles (a multicycle path of 2 for setup and 1 for hold).
 
@@ -288,7 +300,7 @@ Scan
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched after placement.
 The stitch cuts the core into 16 stripes from west to east that hold equal numbers of scan flops, so no two chains differ by more than one flop.
 Each chain runs north through the west half of its stripe and back south through its east half, so both of its ends lie near the south edge.
-Run r21 has 16 chains, four of 1,289 flops and twelve of 1,288 (20,612 in all), and its scan flush passed a pattern through every one of them.
+Run r24 has 16 chains, four of 1,289 flops and twelve of 1,288 (20,612 in all), and its scan flush passed a pattern through every one of them.
 The length and flop order of each chain come from the build's chain list (``build/iqit/place/scan_chains.txt``), and the netlist holds the same order.
 
 Hold ``test_mode`` at 1 for the whole scan test, and ``scan_en`` at 1 while shifting and 0 for capture.
@@ -316,14 +328,14 @@ The Liberty views were written with the same model, so every figure that runs th
 The GDS refers to the macros by name only, so the SoC's merge must supply their layout.
 
 The macros' power in the IR-drop check is their Liberty power with the requirements' estimates added (0.5 mW for each 64x64, 1.0 mW for each 64x256 and 1.2 mW for each 256x128 macro).
-Of the 233.7 mW that the check counted in the sustained workload, 193.2 mW is in the macros (run r21), so the drop figures are estimates as well.
+Of the 233.5 mW that the check counted in the sustained workload, 193.2 mW is in the macros (run r24), so the drop figures are estimates as well.
 
 Sign-off status
 ---------------
 
-Release 1.1 is commit ``8694681``, signed off by run r21.
-Run r21 built it from a clean clone to GDS and the views, and the whole sign-off run ended in SIGNOFF PASS with an empty pending list.
-Release 1.1 has the layout of release 1.0 (commit ``838c1d8``, run r19), and every figure below is as r19 gave it; it adds the ``shift`` timing views.
+Release 1.2 is commit ``76cbce8``, signed off by run r24.
+Run r24 built it from a clean clone to GDS and the views, and the whole sign-off run ended in SIGNOFF PASS with an empty pending list.
+Release 1.2 has a new placement of the RTL of release 1.1 (commit ``8694681``, run r21): its port registers stand next to their pins, and its pins stand in bands of their edges (see *Placing the block*).
 The views you receive come from that run.
 
 .. list-table::
@@ -336,44 +348,44 @@ The views you receive come from that run.
      - Run
    * - Setup at SS, both modes
      - 0 ps
-     - +13.8 ps (``func``; ``shift`` +102.1 ps)
-     - r21
+     - +17.6 ps (``func``; ``shift`` +136.6 ps)
+     - r24
    * - Hold at TT and FF, both modes
      - 0 ps
-     - +4.9 ps (``shift`` at FF; ``func`` +9.9 ps at FF)
-     - r21
+     - +8.6 ps (``func`` and ``shift`` at FF)
+     - r24
    * - Static IR drop
      - 2.5% per rail
-     - 1.70% ``VDD``, 1.38% ``VSS``
-     - r21
+     - 1.78% ``VDD``, 1.32% ``VSS``
+     - r24
    * - DRC
      - no judged marker
      - none judged, 258 rules on a draw of 128 of the 640 windows
-     - r21
+     - r24
    * - ``clk`` skew at SS
      - 60 ps
-     - 47.4 ps
-     - r21 clock check
+     - 49.7 ps
+     - r24 clock check
    * - ``clk`` insertion at SS
      - 380 ps
-     - 350.5 ps
-     - r21 clock check
+     - 350.2 ps
+     - r24 clock check
    * - ``clk_axi`` insertion at SS
      - 450 ps
-     - 286.7 ps
-     - r21 clock check
+     - 270.0 ps
+     - r24 clock check
    * - Scan flush
      - every chain
      - pass, 16 chains of 1,288 or 1,289 flops
-     - r21
+     - r24
    * - Equivalence
      - proof
      - synthesized netlist equal to the RTL, layout netlist equal to the synthesized one
-     - r21
+     - r24
    * - Views read back in a top
      - every timed port
      - pass, ``func`` and ``shift`` at the slow, typical and fast corners
-     - r21
+     - r24
 
 A proof of the layout netlist straight against the RTL stayed undecided (run r16 layout), so the layout netlist is proved against the synthesized netlist and that one against the RTL.
 
@@ -382,8 +394,7 @@ These were not run:
 - dynamic IR drop, since the check is static,
 - DRC over the whole die of the full layout, since the sign-off deck judges a draw of 128 of the die's 640 windows (the grid alone was checked over the whole die in run r13),
 - DRC and LVS inside the macros, which have no layout,
-- a full proof in the sign-off's own RTL comparison, which rests 1,142 of its 68,742 compare points on random simulation (run r21),
-- a top timed with the typical Liberty, and the ``shift`` SDC through a model, since the Liberty abstracts are of ``func`` only.
+- a full proof in the sign-off's own RTL comparison, which rests 1,145 of its 68,742 compare points on random simulation (run r24).
 
 Outside the block
 -----------------

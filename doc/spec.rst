@@ -385,6 +385,12 @@ Budgets count from the mean clock arrival at the port registers.
 Every port has a flop next to its pin with no logic between, except a ready input, which drives the hold enable of its interface's output register through a buffered fanout.
 Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF.
 
+"Next to its pin" is 10 um, Manhattan, from the pin to the port register and to each buffer, inverter or hold-enable gate between them, for every ``coef_``, ``resid_`` and ``s_axi_`` port and ``axi_phase``.
+The bound comes from the port net's load, which the Liberty views give as the pin's capacitance and a top's driver takes as one lump.
+Routed port nets carry about 0.2 fF per um (22.1 fF at the 107 um of ``coef_data[41]`` in run r21), so at 10 um a net stays near 3 fF with its input pin, where the views' check reads the lumped load within about 1 ps of the block's own RC timing (0.4 ps per fF on the ``coef_`` ports of run r21).
+A register in a 3 um fence whose pin is placed against it stands 3 to 6 um away, and the rest of the 10 um is room for legalization.
+``clk``, the resets (``rst_n``, ``s_axi_aresetn``) and the test ports (``scan_``, ``test_mode``) are left out: the clock pin feeds the tree, each reset enters a synchronizer and is timed to its own bound, ``test_mode`` is static in every mode, and the scan ports shift at 5 ns with 2.0 ns outside the block.
+
 .. list-table:: Port budgets in ``func`` (ps)
    :header-rows: 1
    :widths: 28 10 10 10 12 10 20
@@ -657,9 +663,9 @@ Since the RTL change for finding D1 the core is sized from run r13's routed cell
 Macros stand in columns in unit order, from west to east: scaling list, tile, LFNST kernels, pass-1 matrices, transpose, pass-2 matrices, reorder.
 Every macro has its pins on M4 along its west edge.
 A column is flipped (MY) where its users lie to the east, and no macro is turned by 90 degrees.
-Eight register files stacked are 224 um, taller than the core, so a set of eight stands as two stacks of four (112 um) back to back.
-The west stack keeps its pins west (R0), and the east stack is flipped so that its pins face east.
+Eight register files stacked are 224 um, taller than the core, so a set of eight stands as two stacks of four (112 um) that face each other across a channel: the west stack is flipped so that its pins face east, and the east stack keeps its pins west.
 The transpose is two such pairs, one quarter to a stack.
+Each column stands in the middle of the core's height, with even gaps between its macros.
 
 .. list-table:: Columns, west to east
    :header-rows: 1
@@ -672,59 +678,127 @@ The transpose is two such pairs, one quarter to a stack.
    * - scaling list
      - 1 x 64x256
      - 33.25
-     - R0, dequantizer logic to the west
+     - MY, dequantizer logic in channel 1 to the east
    * - tile
      - 2 stacks of 4 register files
-     - 16.72
-     - R0 west stack, MY east stack, tile logic on both sides
+     - 2 x 8.36
+     - MY west stack and R0 east stack, tile logic in channel 2 between them
    * - LFNST kernels
      - 2 x 256x128, 168 um stacked
      - 16.72
-     - R0, LFNST logic to the west
+     - R0, LFNST logic in channel 3 to the west
    * - pass-1 matrices
      - 3 x 64x256, 140 um stacked
      - 33.25
-     - R0, pass-1 logic to the west
+     - MY, back to back with the LFNST kernels, pass-1 logic in channel 4 to the east
    * - transpose
      - 2 pairs of stacks of 4
-     - 33.44
-     - R0 and MY in each pair, transpose logic on both sides of each pair
+     - 4 x 8.36
+     - MY and R0 in each pair, transpose logic in channels 5 and 6; the pairs stand back to back
    * - pass-2 matrices
      - 3 x 64x256
      - 33.25
-     - R0, pass-2 logic to the west
+     - R0, pass-2 logic in channel 7 to the west
    * - reorder
      - 2 stacks of 4
-     - 16.72
-     - R0 west stack, MY east stack, output logic to the east
+     - 2 x 8.36
+     - MY west stack, back to back with the pass-2 matrices, and R0 east stack, reorder logic in channel 8 between them
 
-The columns take 183 um of the 311 um width, and the logic channels between them the other 128 um.
-Each pin edge keeps a channel free of other macros.
-The columns stand on the south side of the core, which leaves a strip along the north edge for ``iqit_axi_lite``, ``iqit_table_load``, ``iqit_ctrl``, ``iqit_clk_rst``, the clock gate bank and the table bus to the four table columns.
+The columns take 183.4 um of the 313.4 um core width and 6 um of snap (0.5 um beside each), and the ten channels the other 124 um.
+A channel in front of a pin edge is at least 8.64 um wide between columns and 10.8 um at the die's edge, which leaves room for pin access and the hold buffers at the macro inputs.
+The channels at the die's edge behind the scaling list and the last reorder stack face no pin edge, so they are held to 4.32 um, enough for the port fences (see `Pins and port registers`_).
+The rest of the width is shared so that the dequantizer, LFNST and pass channels hold their units' cells at one density.
+
+.. list-table:: Channel widths (run r24)
+   :header-rows: 1
+   :widths: 12 30 16 16
+
+   * - Channel
+     - Logic
+     - Width (um)
+     - Cells (um2)
+   * - 0
+     - coefficient input, west edge
+     - 4.32
+     - 171
+   * - 1
+     - dequantizer
+     - 12.43
+     - 1,951
+   * - 2
+     - tile
+     - 8.64
+     - 968
+   * - 3
+     - LFNST
+     - 10.61
+     - 1,664
+   * - 4
+     - pass 1
+     - 29.04
+     - 4,556
+   * - 5, 6
+     - transpose
+     - 8.64 each
+     - 296 each
+   * - 7
+     - pass 2
+     - 28.79
+     - 4,517
+   * - 8
+     - reorder
+     - 8.64
+     - 527
+   * - 9
+     - residual output, east edge
+     - 4.32
+     - 87
+
+The cell areas are those of the netlist at the floorplan, before scan, tree and repair cells.
+Each pass channel is about 5,700 um2, so at the placement density of 0.60 it takes at most 3,400 um2 of its pass's 4,500 um2 and the rest of the pass spreads into the strips north and south of the columns, 11 to 17 um tall.
+Run r22 tried to hold each pass to its own side of the transpose by placement regions, and to stand the columns on the south side of the core; the record of run r24 gives why neither was taken.
+The AXI slave and the clock and reset unit stand in the north-west, beside the AXI pins.
 Macros are placed by script from queries of the netlist, by unit and macro name.
+
+Pins and port registers
+-----------------------
 
 .. list-table:: Pins by side
    :header-rows: 1
-   :widths: 12 58 12
+   :widths: 12 50 10 28
 
    * - Side
      - Ports
      - Pins
+     - Band (um from the die's south or west edge)
    * - west
      - ``coef_valid``, ``coef_ready``, ``coef_data[63:0]``, ``coef_first``, ``coef_last``, ``coef_desc[33:0]``
      - 102
+     - 68.5 to 129.7
    * - east
      - ``resid_valid``, ``resid_ready``, ``resid_data[63:0]``, ``resid_first``, ``resid_last``
      - 68
+     - 78.7 to 119.5
    * - north
-     - ``s_axi_*`` (114), ``clk``, ``rst_n``, ``s_axi_aresetn``, ``axi_phase``
-     - 118
+     - ``s_axi_*`` (115, with ``s_axi_aresetn``) and ``axi_phase``
+     - 116
+     - 12.5 to 82.1
+   * - north
+     - ``clk``, ``rst_n``
+     - 2
+     - ``clk`` at 155.8 to 159.8, ``rst_n`` anywhere
    * - south
      - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``
      - 34
-
-``clk`` is at the middle of the north edge.
+     - anywhere
+   
 Pins on the west and east edges are on M4, and on the north and south edges on M5.
+Each band is 0.6 um long for each of its pins, and within it the pins stand next to their registers.
+The coefficient and residual bands are centred on their edges, and the AXI band is centred at 15% of the north edge, clear of ``clk`` at the middle.
+
+Every port register of a band, with the buffer, inverter or hold-enable gate between it and its pin, stands in a fence 3 um deep along the band.
+The pins are placed once against the first placement and again after the timed global placement, with the cells between each port and its register put on the register first, so that each pin faces its register.
+The floorplan check holds each such register within 10 um of its pin (see `Port budgets`_).
 
 Power grid
 ----------
