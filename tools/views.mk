@@ -177,11 +177,12 @@ $(VIEWS_DIR)/$(DESIGN)_%_reference.tsv: $(VIEWS_DIR)/$(DESIGN)_%.sdc
 # With several corners loaded, every view takes the slow corner's clock-to-output. The clock
 # port's driving cell is left out, because the timing model would count it into every arc.
 define timing_view
-$(call views_liberty,$(1),$(2)): $(VIEWS_DIR)/$(DESIGN)_$(1).sdc
+$(call views_liberty,$(1),$(2)): $(VIEWS_DIR)/$(DESIGN)_$(1).sdc $(VIEWS_DIR)/$(DESIGN)_$(1)_reference.tsv
 	@echo "views: $(1) $(2) timing view"
 	grep -v '^ *set_driving_cell' $(VIEWS_DIR)/$(DESIGN)_$(1).sdc > $(VIEWS_DIR)/$(1)_$(2).sdc
 	VIEW_DB=$(VIEWS_DB) VIEW_LIBS="$(VIEWS_LIBS_$(2))" VIEW_SDC=$(VIEWS_DIR)/$(1)_$(2).sdc \
 	  VIEW_CLOCKS=$(VIEWS_CLOCKS) VIEW_SPEF=$(VIEWS_SPEF) \
+	  VIEW_REFERENCE=$(VIEWS_DIR)/$(DESIGN)_$(1)_reference.tsv VIEW_SCENE=$$(VIEWS_SCENE_$(2)) \
 	  VIEW_LIBRARY=$(DESIGN)_$(if $(filter func,$(1)),,$(1)_)$(2) VIEW_OUT=$$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYPNR) -threads $(VIEWS_THREADS) -exit scripts/write_timing_view.tcl > $(VIEWS_DIR)/timing_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/timing_$(1)_$(2).log; exit 1; }
