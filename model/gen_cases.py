@@ -11,8 +11,8 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import tables
-from iqit_model import (TR_DCT2, TR_DST7, TR_DCT8, Descriptor, TableImage, coding_order,
-                        lfnst_sizes, new_stats, run_tu, scaling_factor, send_order)
+from iqit_model import (TR_DCT2, TR_DST7, TR_DCT8, TR_SKIP, Descriptor, TableImage, clip16,
+                        coding_order, lfnst_sizes, new_stats, run_tu, scaling_factor, send_order)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 COMMAND = "python3 model/gen_cases.py"
@@ -444,6 +444,199 @@ def case_small(case):
     return True
 
 
+# Case: transform skip
+
+def skip_desc(width, height, **fields):
+    return make_desc(width, height, trh=TR_SKIP, trv=TR_SKIP, **fields)
+
+
+def extreme_grid(rng, desc):
+    grid = blank_grid(desc)
+    for x, y in coding_order(desc):
+        grid[y][x] = rng.choice((32767, -32768, 32767, -32768, 0, 1, -1))
+    return grid
+
+
+# Levels of a BDPCM TU, accumulated along rows or columns with the 16-bit clip of the standard.
+def bdpcm_grid(rng, desc, vertical, step):
+    coded_w, coded_h = desc.coded_size()
+    grid = blank_grid(desc)
+    for y in range(coded_h):
+        for x in range(coded_w):
+            delta = rng.randint(-step, step)
+            if vertical:
+                before = grid[y - 1][x] if y > 0 else 0
+            else:
+                before = grid[y][x - 1] if x > 0 else 0
+            grid[y][x] = clip16(before + delta)
+    return grid
+
+
+def case_ts(case):
+    rng = case.rng
+    missing = set()
+
+    # lossless 4x4 TUs at QP 4, whose residuals are their levels
+    for bd_minus8, cidx in ((0, 0), (2, 1)):
+        desc = skip_desc(4, 4, qp=4, bd_minus8=bd_minus8, cidx=cidx, intra=1)
+        grid = random_grid(rng, desc, 1.0, 1000.0, mean=40.0, large=0.3)
+        grid[0][0] = 32767
+        grid[3][3] = -32768
+        case.add(desc, grid)
+
+    # 32x32, lossless and scaled
+    desc = skip_desc(32, 32, qp=4, bd_minus8=2, intra=1)
+    case.add(desc, random_grid(rng, desc, 1.0, 1000.0, mean=20.0, large=0.02))
+    desc = skip_desc(32, 32, qp=31, bd_minus8=2, cidx=0)
+    case.add(desc, random_grid(rng, desc, 0.7, 1000.0, mean=3.0))
+
+    # 2x4 and 4x2 chroma TUs of small inter CUs
+    for width, height, cidx in ((2, 4, 1), (2, 4, 2), (4, 2, 1)):
+        desc = skip_desc(width, height, qp=rng.randint(20, 40), bd_minus8=2, cidx=cidx)
+        case.add(desc, random_grid(rng, desc, 1.0, 1000.0, mean=5.0))
+
+    # sides of 1 and 2
+    for width, height in ((1, 4), (4, 1), (1, 8), (8, 1), (1, 16), (16, 1), (1, 32), (32, 1), (2, 2),
+                          (2, 8), (8, 2), (2, 16), (16, 2), (2, 32), (32, 2)):
+        bd_minus8 = rng.randint(0, 4)
+        desc = skip_desc(width, height, qp=rng.randint(4, 30) + 6 * bd_minus8, bd_minus8=bd_minus8,
+                         cidx=rng.randint(0, 2), intra=rng.randint(0, 1))
+        case.add(desc, random_grid(rng, desc, 0.9, 1000.0, mean=6.0, large=0.02))
+
+    # dependent quantization asked for and not applied
+    for width, height in ((4, 4), (8, 8), (16, 8), (2, 8), (8, 4)):
+        desc = skip_desc(width, height, qp=rng.randint(20, 40), bd_minus8=2, dep_quant=1, intra=1)
+        case.add(desc, random_grid(rng, desc, 1.0, 1000.0, mean=2.0))
+
+    # scaling lists, with DC where a side is 16 or more
+    for width, height in ((4, 4), (8, 8), (16, 16), (32, 32), (8, 32), (32, 4), (2, 16), (1, 32),
+                          (16, 1), (4, 8)):
+        desc = skip_desc(width, height, qp=rng.randint(16, 34), bd_minus8=rng.randint(0, 4),
+                         scaling_list=rng.randint(1, 31), dep_quant=rng.randint(0, 1))
+        case.add(desc, random_grid(rng, desc, 0.9, 1000.0, mean=3.0))
+
+    # BDPCM levels, horizontal and vertical, lossless and scaled
+    for width, height, vertical, qp, step in ((8, 8, False, 4, 3000), (16, 4, True, 4, 9000),
+                                              (4, 16, False, 22, 40), (32, 8, True, 4, 2500)):
+        desc = skip_desc(width, height, qp=qp, bd_minus8=2, intra=1)
+        case.add(desc, bdpcm_grid(rng, desc, vertical, step))
+
+    # levels at both ends of 16 bits, exact at QP 4 and clipped above it
+    for width, height, qp, scaling_list, dep_quant in ((8, 8, 4, 0, 0), (4, 4, 40, 0, 0),
+                                                       (16, 16, 52, 7, 0), (8, 2, 28, 0, 1),
+                                                       (4, 4, 0, 0, 0)):
+        desc = skip_desc(width, height, qp=qp, bd_minus8=4, scaling_list=scaling_list,
+                         dep_quant=dep_quant)
+        case.add(desc, extreme_grid(rng, desc))
+
+    # rectangular TUs, which scale as square ones
+    for width, height in ((8, 4), (4, 8), (16, 32), (32, 16), (32, 4), (8, 16), (16, 8), (2, 4)):
+        desc = skip_desc(width, height, qp=rng.randint(12, 44), bd_minus8=rng.randint(0, 4))
+        case.add(desc, random_grid(rng, desc, 0.8, 1000.0, mean=8.0))
+
+    # every bit depth from QP 0 to the maximum
+    for bd_minus8 in range(5):
+        for qp in (0, 5, rng.randint(6, max_qp(bd_minus8) - 1), max_qp(bd_minus8)):
+            width, height = rng.choice(((4, 4), (8, 4), (2, 8), (16, 1)))
+            desc = skip_desc(width, height, qp=qp, bd_minus8=bd_minus8,
+                             scaling_list=rng.choice((0, 0, rng.randint(1, 31))))
+            case.add(desc, random_grid(rng, desc, 0.8, 1000.0, mean=2.0))
+    directed = len(case.tus)
+
+    # Mixed traffic begins with a TU that is not TS, which marks the end of the directed TUs.
+    def add_other(width, height, **fields):
+        desc = make_desc(width, height, bd_minus8=2, qp=rng.randint(24, 40), **fields)
+        if desc.lfnst_applied:
+            grid = random_grid(rng, desc, 0.8, 4.0, count=lfnst_inputs(desc))
+        else:
+            grid = random_grid(rng, desc, 0.6, 1.0 + max(desc.coded_size()) / 4.0)
+        case.add(desc, grid)
+
+    def add_skip(width, height, **fields):
+        fields.setdefault("qp", rng.randint(4, 40))
+        desc = skip_desc(width, height, bd_minus8=2, dep_quant=rng.randint(0, 1),
+                         scaling_list=rng.choice((0, 0, rng.randint(1, 31))), **fields)
+        case.add(desc, random_grid(rng, desc, 0.8, 1000.0, mean=4.0))
+
+    lfnst_4x4 = dict(intra=1, lfnst_idx=1, lfnst_set=rng.randint(0, 3), lfnst_tr=rng.randint(0, 1))
+    add_other(16, 16)
+    add_skip(32, 32, qp=4)
+    add_other(64, 64)
+    add_other(4, 4, **lfnst_4x4)
+    add_skip(4, 4, intra=1)
+    add_other(4, 4, intra=1, lfnst_idx=2, lfnst_set=rng.randint(0, 3))
+    add_skip(32, 32, cidx=0)
+    add_skip(16, 16, cidx=1)
+    add_skip(16, 16, cidx=2)
+    add_other(64, 64, intra=1)
+    add_skip(4, 4)
+    add_other(8, 8, trh=TR_DST7, trv=TR_DCT8)
+    add_skip(1, 16)
+    add_other(16, 1)
+    add_skip(8, 8, intra=1)
+    add_other(8, 8, intra=1, lfnst_idx=1, lfnst_set=rng.randint(0, 3), lfnst_tr=1)
+    skip_shapes = ((4, 4), (8, 8), (16, 16), (32, 32), (2, 8), (8, 2), (1, 32), (32, 1), (4, 16),
+                   (16, 4), (2, 4))
+    other_shapes = ((4, 4), (8, 8), (16, 16), (32, 32), (2, 8), (32, 8), (16, 4), (4, 4))
+    for _ in range(24):
+        if rng.random() < 0.5:
+            add_skip(*rng.choice(skip_shapes), cidx=rng.randint(0, 2), intra=rng.randint(0, 1))
+            continue
+        width, height = rng.choice(other_shapes)
+        fields = dict(cidx=rng.randint(0, 2), intra=rng.randint(0, 1), dep_quant=rng.randint(0, 1),
+                      scaling_list=rng.choice((0, rng.randint(1, 31))))
+        choice = rng.random()
+        if fields["intra"] and 4 <= min(width, height) and max(width, height) <= 32 and choice < 0.4:
+            fields.update(lfnst_idx=rng.randint(1, 2), lfnst_set=rng.randint(0, 3),
+                          lfnst_tr=rng.randint(0, 1))
+        elif 4 <= min(width, height) and max(width, height) <= 32 and choice > 0.7:
+            fields.update(trh=rng.choice(KINDS), trv=rng.choice(KINDS))
+        add_other(width, height, **fields)
+
+    # what the case must hold
+    skips = [desc for desc, _ in case.tus[:directed]]
+    if not all(desc.transform_skip for desc in skips) or case.tus[directed][0].transform_skip:
+        missing.add("directed TS TUs ahead of mixed traffic")
+    sides = set((desc.width, desc.height) for desc in skips)
+    for n in (1, 2, 4, 8, 16, 32):
+        if not any(n in side for side in sides):
+            missing.add("TS side %d" % n)
+    wanted = {
+        "lossless 4x4": lambda d: (d.width, d.height, d.qp, d.scaling_list) == (4, 4, 4, 0),
+        "32x32": lambda d: (d.width, d.height) == (32, 32),
+        "2x4 chroma": lambda d: (d.width, d.height) == (2, 4) and d.cidx != 0,
+        "DEP_QUANT": lambda d: d.dep_quant == 1,
+        "scaling list with DC": lambda d: d.scaling_list != 0 and max(d.width, d.height) >= 16,
+        "odd log2 sum": lambda d: (d.log2w + d.log2h) & 1,
+        "every bit depth": lambda d: d.bd_minus8 == 4,
+    }
+    for what, test in wanted.items():
+        if not any(test(desc) for desc in skips):
+            missing.add("TS " + what)
+    levels = set(level for desc, sent in case.tus[:directed] for level in sent)
+    if not {32767, -32768} <= levels:
+        missing.add("TS levels at 32767 and -32768")
+    high_factors = 0
+    for desc, sent in case.tus[:directed]:
+        if desc.scaling_list:
+            for (x, y), level in zip(send_order(desc), sent):
+                if level and scaling_factor(desc, case.image, x, y) >= 128:
+                    high_factors += 1
+    if high_factors < 50:
+        missing.add("TS scaling factors of 128 and above")
+    pairs = list(zip(case.tus[directed:], case.tus[directed + 1:]))
+    if not any(a.transform_skip and (a.width, a.height) == (32, 32) and (b.width, b.height) == (64, 64)
+               for (a, _), (b, _) in pairs):
+        missing.add("32x32 TS followed by 64x64 DCT-II")
+    if not any(a.transform_skip != b.transform_skip and (a.lfnst_applied or b.lfnst_applied)
+               and (a.width, a.height) == (b.width, b.height) == (4, 4) for (a, _), (b, _) in pairs):
+        missing.add("4x4 TS next to a 4x4 TU with LFNST")
+    print("  %d directed TS TUs, %d TUs of mixed traffic, %d of them TS" %
+          (directed, len(case.tus) - directed,
+           sum(1 for desc, _ in case.tus[directed:] if desc.transform_skip)))
+    return check("transform skip", missing)
+
+
 def check(what, missing):
     if missing:
         print("  missing %s: %s" % (what, sorted(str(item) for item in missing)))
@@ -458,12 +651,14 @@ CASES = (
     ("workload", 1404, case_workload),
     ("latency", 1505, case_latency),
     ("small", 1606, case_small),
+    ("ts", 1707, case_ts),
 )
 
 CLIP_GOALS = {
     "transforms": ("intermediate+", "intermediate-", "final+", "final-"),
     "lfnst": ("lfnst+", "lfnst-"),
     "quant": ("dequant+", "dequant-", "intermediate+", "intermediate-", "final+", "final-"),
+    "ts": ("dequant+", "dequant-"),
 }
 
 

@@ -5,6 +5,7 @@ from collections import Counter
 TR_DCT2 = 0
 TR_DST7 = 1
 TR_DCT8 = 2
+TR_SKIP = 3
 
 LEVEL_SCALE = ((40, 45, 51, 57, 64, 72), (57, 64, 72, 80, 90, 102))
 DQ_NEXT_STATE = ((0, 2), (2, 0), (1, 3), (3, 1))
@@ -95,9 +96,16 @@ class Descriptor:
     def lfnst_applied(self):
         return self.intra == 1 and self.lfnst_idx != 0
 
+    @property
+    def transform_skip(self):
+        return self.trh == TR_SKIP and self.trv == TR_SKIP
+
     def coded_size(self):
-        coded_w = min(self.width, 32 if self.trh == TR_DCT2 else 16)
-        coded_h = min(self.height, 32 if self.trv == TR_DCT2 else 16)
+        # a field of 3 skips the transform only on a TU of at most 32x32, and is read as release 1.2
+        # reads it, a coded region of 16, on a TU with a side of 64
+        skip = self.width <= 32 and self.height <= 32
+        coded_w = min(self.width, 32 if self.trh == TR_DCT2 or (self.trh == TR_SKIP and skip) else 16)
+        coded_h = min(self.height, 32 if self.trv == TR_DCT2 or (self.trv == TR_SKIP and skip) else 16)
         return coded_w, coded_h
 
     def beats(self):
@@ -107,10 +115,15 @@ class Descriptor:
     def is_valid(self):
         if self.log2w > 6 or self.log2h > 6 or self.width * self.height < 4:
             return False
-        if self.cidx > 2 or self.bd_minus8 > 4 or self.trh > 2 or self.trv > 2:
+        if self.cidx > 2 or self.bd_minus8 > 4:
             return False
         if self.qp > 63 + 6 * self.bd_minus8 or self.lfnst_idx > 2:
             return False
+
+        # transform skip covers the whole TU, up to 32 samples a side, without LFNST
+        if self.trh == TR_SKIP or self.trv == TR_SKIP:
+            return (self.transform_skip and self.width <= 32 and self.height <= 32
+                    and self.lfnst_idx == 0)
         for side, kind in ((self.width, self.trh), (self.height, self.trv)):
             if kind != TR_DCT2 and not 4 <= side <= 32:
                 return False
@@ -276,13 +289,21 @@ def dequantize(desc, levels, tables, stats=None):
         raise ValueError("%d levels for %d positions" % (len(levels), len(positions)))
     coef = [[0] * desc.width for _ in range(desc.height)]
 
+    # transform skip scales as a square TU with a fixed shift and never uses dependent quantization
     log2_sum = desc.log2w + desc.log2h
-    rect = log2_sum & 1
-    qp = desc.qp + desc.dep_quant
+    if desc.transform_skip:
+        rect = 0
+        qp = desc.qp
+        shift = 10
+        dep_quant = 0
+    else:
+        rect = log2_sum & 1
+        qp = desc.qp + desc.dep_quant
+        shift = desc.bit_depth + rect + (log2_sum >> 1) - 5 + desc.dep_quant
+        dep_quant = desc.dep_quant
     scale = LEVEL_SCALE[rect][qp % 6] << (qp // 6)
-    shift = desc.bit_depth + rect + (log2_sum >> 1) - 5 + desc.dep_quant
 
-    values = dependent_levels(levels) if desc.dep_quant else list(levels)
+    values = dependent_levels(levels) if dep_quant else list(levels)
     for (x, y), value in zip(positions, values):
         product = value * scaling_factor(desc, tables, x, y) * scale
         coef[y][x] = clip16((product + (1 << (shift - 1))) >> shift, stats, "dequant")
@@ -337,6 +358,9 @@ def inverse_lfnst(desc, coef, tables, stats=None):
 # Inverse transform
 
 def inverse_transform(desc, coef, tables, stats=None):
+    if desc.transform_skip:
+        return [row[:] for row in coef]
+
     width = desc.width
     height = desc.height
     coded_w, coded_h = desc.coded_size()

@@ -12,8 +12,8 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import tables
-from iqit_model import (TR_DCT2, TR_DST7, TR_DCT8, Descriptor, TableImage, coding_order,
-                        dependent_levels, dequantize, diagonal_scan, inverse_lfnst,
+from iqit_model import (LEVEL_SCALE, TR_DCT2, TR_DST7, TR_DCT8, TR_SKIP, Descriptor, TableImage,
+                        coding_order, dependent_levels, dequantize, diagonal_scan, inverse_lfnst,
                         inverse_transform, residual_beats, run_tu, send_order)
 
 MODEL_FOLDER = os.path.dirname(os.path.abspath(__file__))
@@ -220,6 +220,52 @@ def test_residual_order():
     narrow = [[2 * y + x for x in range(2)] for y in range(8)]
     assert residual_beats(narrow)[:2] == [(0, 1, 2, 3), (4, 5, 6, 7)]
     assert len(run_tu(make_desc(2, 2), [0, 0, 0, 0], IMAGE)) == 1
+
+
+# Transform skip
+
+def skip_desc(width, height, **fields):
+    return make_desc(width, height, trh=TR_SKIP, trv=TR_SKIP, **fields)
+
+
+def test_transform_skip_at_qp4_is_lossless():
+    assert LEVEL_SCALE[0][4] == 64
+    assert all((1024 * t + 512) >> 10 == t for t in range(-32768, 32768))
+    rng = random.Random(6)
+    for width, height in ((4, 4), (32, 32), (2, 4), (1, 16), (16, 1), (8, 4), (2, 32), (32, 2)):
+        for bd_minus8, dep_quant in ((0, 0), (2, 1), (4, 0)):
+            desc = skip_desc(width, height, qp=4, bd_minus8=bd_minus8, dep_quant=dep_quant)
+            coded_w, coded_h = desc.coded_size()
+            assert (coded_w, coded_h) == (width, height)
+            grid = [[rng.choice((32767, -32768, 0, rng.randint(-32768, 32767)))
+                     for _ in range(width)] for _ in range(height)]
+            levels = [grid[y][x] for x, y in send_order(desc)]
+            assert run_tu(desc, levels, IMAGE) == residual_beats(grid), (width, height, bd_minus8)
+
+
+def test_transform_skip_scaling():
+    # square levelScale, shift 10 and no dependent quantization, whatever the shape and DEP_QUANT say
+    desc = skip_desc(8, 4, qp=34, bd_minus8=2, dep_quant=1)
+    levels = [0] * 31 + [3]
+    coef = dequantize(desc, levels, IMAGE)
+    assert coef[0][0] == (3 * 16 * 64 * 32 + 512) >> 10 == 96
+    desc = skip_desc(4, 4, qp=0)
+    assert dequantize(desc, [0] * 15 + [-7], IMAGE)[0][0] == (-7 * 16 * 40 + 512) >> 10 == -4
+    desc = skip_desc(4, 4, qp=40)
+    assert dequantize(desc, [0] * 15 + [-32768], IMAGE)[0][0] == -32768
+    assert inverse_transform(desc, grid_with(4, 4, {(1, 2): -77}), IMAGE)[2][1] == -77
+
+
+def test_transform_skip_descriptors():
+    assert skip_desc(32, 32).beats() == 256
+    assert skip_desc(1, 32).is_valid() and skip_desc(2, 2).is_valid()
+    assert not skip_desc(64, 8).is_valid() and not skip_desc(8, 64).is_valid()
+    assert not skip_desc(8, 8, intra=1, lfnst_idx=1).is_valid()
+    assert not skip_desc(8, 8, lfnst_idx=2).is_valid()
+    assert not make_desc(8, 8, trh=TR_SKIP).is_valid()
+    assert not make_desc(8, 8, trv=TR_SKIP).is_valid()
+    assert make_desc(32, 32, trh=TR_SKIP, trv=TR_DST7).beats() == 32 * 16 // 4
+    assert send_order(skip_desc(32, 32))[0] == (31, 31)
 
 
 # Generated cases
