@@ -4,6 +4,7 @@ Azuma-IQIT design review
 The plan was reviewed for faults before design work, and its specification again once written.
 Findings R1 to R10 concern operation, limits and mode changes, B1 to B5 the budgets, and C1 to C6 come from the second review.
 D1 to D9 come from a review of the design that run r13 signed off, D10 from the sign-off run that followed it, D11 from CI on release 1.0, D12 from reading the views' check of release 1.0 for release 1.1, D13 from reading the placement of release 1.1, and D14 from a sign-off of a candidate layout for release 1.2.
+E1 to E8 come from the review of the specification's change for transform skip (release 1.3), before its RTL patch, and E9 and E10 from the ECO's first layouts.
 Each row gives the failing case, its severity, the fix made to the plan or specification, and the test or run that covers it.
 A cover marked "not yet run" has no result yet.
 
@@ -191,3 +192,53 @@ A cover marked "not yet run" has no result yet.
      - high
      - After hold repair in the clock-tree and repair stages, each hold cell that breaks its slew limit gets a ``BUFx4_ASAP7_75t_R`` after it, which keeps its delay for hold. A general ``repair_design`` pass there was tried and made the ``rst_n`` recovery path to ``resid_valid`` miss by 144.8 ps.
      - release run r24: 7 hold cells buffered after the tree, none after routing, and sign-off's electrical check passes
+   * - E1
+     - A testbench built from the interface treats a TS TU as valid, so a lossless 4x4 TS TU at ``QP`` 4 (16 residuals equal to the levels) fails on release 1.2's RTL, while a testbench that skips TS checks nothing of it. The specification named no configuration that runs TS.
+     - medium
+     - The specification says that the ECO's sign-off configuration runs the patched RTL with the patched testbench and its run ``ts``, that the frozen configuration sends no TS TU, and how release 1.2 counts the beats of a field of 3 (a coded region of 16).
+     - bench run ``ts`` of the ECO's configuration; the same run with the TS shift set to 9 fails it (487 failed checks)
+   * - E2
+     - After a 1-cycle ``rst_n`` pulse in the middle of a 32x32 TS TU the units leave reset at edge 12, and the specification let the AXI slave take the core's reset state from "a registered stage after the core synchronizer", which is released at edge 3, so a table write could reach ``iqit_table_load`` in reset.
+     - medium
+     - No fault of the design: the slave takes the core's reset state from the window flop of ``iqit_clk_rst``, which stays set while any reset stage or copy is asserted and for two cycles after the copies release. The specification now says so.
+     - bench runs ``core_reset`` (an access in the first cycle after the reset ends) and ``ts`` (``rst_n`` alone in TS traffic, an access offered as it rises)
+   * - E3
+     - A 4x4 TS TU sent as five beats: the interface read the descriptor "on the beat with ``coef_first`` at 1", which conflicts with the block's count, so the beats and residuals after a framing error could not be predicted.
+     - medium
+     - The interface says that the descriptor is read on the first beat by the block's count, that the flags only set ``STATUS.FRAMING``, and that a TU with a wrong number of beats shifts the framing of the TUs after it until a core reset.
+     - bench run ``registers``: a TU whose last beat lacks its flag sets ``FRAMING`` and is taken by its count. No run sends a TS TU with a wrong beat count.
+   * - E4
+     - A 4x4 intra TS TU with ``LFNST_IDX`` 1: the interface ran the LFNST wherever ``INTRA`` is 1 and ``LFNST_IDX`` is not 0, and the specification skipped it for TS.
+     - low
+     - The interface's LFNST condition now also needs both sides at least 4 and both transform fields 0.
+     - bench run ``ts``: TS descriptors with ``LFNST_IDX`` 1 and 2, ``INTRA`` 0 and 1, each followed by valid TUs checked exactly
+   * - E5
+     - A 1x2 TS TU meets "sides of 1 to 32" but has fewer than four samples, and reserved codes (``CIDX`` 3, ``BD_MINUS8`` 5 to 7, ``LFNST_IDX`` 3) were listed nowhere as invalid, so the beat count after them was undefined.
+     - low
+     - The interface lists every reserved code as invalid, adds ``W * H`` of at least 4 to the TS rule, and says that a TU of fewer than four samples is taken as one beat and sent as one beat.
+     - not covered: no run sends a TU of fewer than four samples
+   * - E6
+     - "A table that it uses" was defined only for TS, so a testbench could not tell which residuals a table write leaves exact (a DCT-II TU during a DST-VII write, a lane 0 to 6 write).
+     - low
+     - The interface defines the tables that a TU uses and says that a write to lanes 0 to 6 reaches only the word buffer.
+     - bench run ``ts``: 576 matrix writes during TS TUs with every TS residual exact, and a scaling-list write during a TS TU that uses it
+   * - E7
+     - ``ID`` reads 0x4951_0100 in both releases, so software cannot tell a block with TS from one without.
+     - low
+     - No fix: ``ID`` gives the version of the register map, which the ECO leaves unchanged, and the SoC's software is built for one release of the block.
+     - none
+   * - E8
+     - The throughput rows "32x32 TS" (1,024 cycles) and "4x4 TS" (16) were checked by no run, since the sustained workload has no TS TU.
+     - low
+     - The run ``ts`` measures back-to-back TS TUs.
+     - bench run ``ts``: a 32x32 TS TU leaves every 1,024 cycles and a 4x4 TS TU every 16 back to back, and the run fails above 1,028 and 20
+   * - E9
+     - On the ECO's first layout, setup missed by 120 ps at SS on the path from pass 1's output queue through the transpose's quarter allocation to ``quarters_free``, because a field of 3 on a TU 32 wide and 64 high took two quarters where release 1.2 gave it one, which changed the allocation logic.
+     - high
+     - A field of 3 skips the transform only on a TU of at most 32x32, and on a TU with a side of 64 it is read as release 1.2 reads it (a DCT-II with a coded region of 16), so no TU with a field of 3 takes two quarters and the allocation logic is unchanged.
+     - bench run ``ts`` (invalid TS descriptors with a side of 64, beat counts and framing); the ECO's layout, where ``quarters_free`` is no changed register
+   * - E10
+     - On the ECO's layout the pass-1 registers that the feed's first and last marks reach (130 of them) changed, because the tile's forwarded LFNST outputs took the one-point marks, and their copied cones missed setup by up to 260 ps at SS.
+     - medium
+     - The tile forwards only LFNST outputs, which never belong to a TS TU, so a forwarded entry keeps the marks of a column, and pass 1 is unchanged.
+     - bench runs ``lfnst`` and ``ts``; the ECO's equivalence proofs

@@ -5,6 +5,15 @@ Azuma-IQIT is the dequantizer and inverse transform of one VVC decoder pipe, a f
 It takes coefficient levels from the entropy decoder on its west edge and sends residuals to reconstruction on its east edge, and software loads its tables over an AXI4-Lite port on the north edge.
 The ports and registers are specified in the *Azuma-IQIT interface*, and the design with its floorplan and budgets in the *Azuma-IQIT specification*.
 
+Transform skip
+--------------
+
+Release 1.3, once it is signed off, adds transform skip (TS) as a functional ECO on the routed layout of release 1.2.
+Nothing changes at the pins: the ports, their places, the outline, the clock tree and the scan chains are those of 1.2.
+You send a TS TU with ``TR_H`` and ``TR_V`` both at 3, a code that release 1.2 leaves undefined (*Azuma-IQIT interface*, *TU descriptor*).
+Its levels arrive in the same order and beats as those of any other TU of its size, and its residuals leave in the same order and framing.
+The ECO's views are written from its own final layout into ``build/eco-views/iqit/views/`` by ``make eco-views``, and its timing arcs differ from 1.2's only where the ECO's cells stand.
+
 Views
 -----
 

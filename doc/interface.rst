@@ -124,7 +124,8 @@ The ``prot`` signals of AXI4-Lite are not used, and no ``awprot`` or ``arprot`` 
 TU descriptor
 -------------
 
-``coef_desc`` is read on the beat with ``coef_first`` at 1 and ignored on the other beats.
+``coef_desc`` is read on the first beat of a TU and ignored on the other beats.
+The block finds the first beat by its own count (see `Levels of a TU`_), so ``coef_first`` and ``coef_last`` only set ``STATUS.FRAMING`` where they disagree with it, and a TU sent with a wrong number of beats shifts the framing of every TU after it until a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +150,7 @@ TU descriptor
      - bit depth less 8, 0 to 4
    * - 19:18
      - ``TR_H``
-     - horizontal transform: 0 DCT-II, 1 DST-VII, 2 DCT-VIII
+     - horizontal transform: 0 DCT-II, 1 DST-VII, 2 DCT-VIII, 3 transform skip (with ``TR_V`` 3)
    * - 21:20
      - ``TR_V``
      - vertical transform, coded as ``TR_H``
@@ -172,15 +173,20 @@ TU descriptor
      - ``SCALING_LIST``
      - 0 for flat scaling (16), 1 to 31 selects a scaling list
 
-A descriptor is valid when ``W * H`` is at least 4, a side of 1 or 2 samples uses DCT-II, DST-VII and DCT-VIII are used only on sides of 4 to 32 samples, and LFNST is used only on intra TUs with both sides at least 4 and DCT-II in both directions.
-LFNST is applied only where ``INTRA`` is 1 and ``LFNST_IDX`` is not 0.
+A descriptor is valid when ``W * H`` is at least 4, a side of 1 or 2 samples uses DCT-II or transform skip, DST-VII and DCT-VIII are used only on sides of 4 to 32 samples, and LFNST is used only on intra TUs with both sides at least 4 and DCT-II in both directions.
+Transform skip (TS) is selected by ``TR_H`` and ``TR_V`` both at 3, for the whole TU, and is valid only with both sides of 1 to 32 samples, ``W * H`` at least 4, and ``LFNST_IDX`` at 0.
+Codes that the table does not list (``CIDX`` 3, ``BD_MINUS8`` 5 to 7, a log2 size of 7, ``LFNST_IDX`` 3, and ``QP`` above 63 + 6 ``BD_MINUS8``) are invalid too.
+A TU of fewer than four samples is taken as one beat on ``coef_`` and sent as one beat on ``resid_``.
+A 3 in only one of the two fields, TS with an ``LFNST_IDX`` other than 0, and TS with a side of 64 are invalid descriptors.
+LFNST is applied only where ``INTRA`` is 1, ``LFNST_IDX`` is not 0, both sides are at least 4 and both transform fields are 0 (DCT-II).
 An invalid descriptor gives undefined residuals, but the block keeps accepting and sending TUs.
 
 Levels of a TU
 --------------
 
 Only the coded region of a TU is sent.
-Its width ``Wc`` is ``min(W, 32)`` for DCT-II and ``min(W, 16)`` for DST-VII and DCT-VIII, and its height ``Hc`` is found in the same way from ``H`` and ``TR_V``.
+Its width ``Wc`` is ``min(W, 32)`` for DCT-II, ``W`` for a ``TR_H`` of 3 on a TU of at most 32x32, and ``min(W, 16)`` for DST-VII, DCT-VIII and a ``TR_H`` of 3 on a TU with a side of 64, and its height ``Hc`` is found in the same way from ``H`` and ``TR_V``.
+A TS TU therefore sends every level of the TU, with no zero-out.
 Levels outside it are zero.
 The coded region holds ``Wc * Hc / 4`` beats.
 The first carries ``coef_first``, the last ``coef_last``.
@@ -192,6 +198,8 @@ CGs are ordered by the up-right diagonal scan over the grid of CGs, and the samp
 The up-right diagonal scan of a ``w`` x ``h`` array starts at (0, 0) and visits each anti-diagonal ``x + y = d`` from its lowest-left sample (largest ``y``) to its top-right sample, for ``d`` from 0 upwards.
 This forward order is the coding order.
 The levels are sent in reverse coding order, from the last sample of the last CG to sample (0, 0), four to a beat, the first in lane 0.
+A TS TU is sent in the same order and CGs as any other TU of its size, although the standard codes TS levels in forward order, so the entropy decoder reverses them before it sends them.
+The block places each level by its position in this order, and a second order would need a second position generator in the dequantizer.
 
 ``coef_first`` and ``coef_last`` must agree with the beat count of the descriptor.
 The block counts the beats from the descriptor.
@@ -212,6 +220,11 @@ Each level ``L`` at position (``x``, ``y``) of a TU of ``W`` x ``H`` samples wit
   Any other level gives ``t = sign(L) (2 |L| - (s > 1 ? 1 : 0))``, with ``s`` the state before the level.
 - ``c = clip16((t * m * levelScale * 2^(qp / 6) + 2^(shift - 1)) >> shift)``, where ``clip16`` limits to -32768 to 32767 and ``qp / 6`` rounds down.
 
+A TS TU is scaled by the same rules with ``rect = 0``, ``shift = 10`` and ``qp = QP``, and ``t = L`` whatever ``DEP_QUANT`` says, because dependent quantization never applies to it.
+``m`` follows ``SCALING_LIST`` as for other TUs.
+Where the standard scales a TS TU flat, you send ``SCALING_LIST`` 0, and you apply the standard's smallest TS QP to ``QP`` before you send it.
+At ``QP`` 4 with ``m`` 16, ``levelScale`` is 64 and ``c = (1024 t + 512) >> 10 = t``, so every residual equals its level, which is lossless coding.
+
 The scaling factor of list ``k`` (1 to 31) at (``x``, ``y``) is entry ``8 j + i`` of the list, with ``i = (8 x) >> log2W`` and ``j = (8 y) >> log2H``.
 Where ``max(W, H)`` is 16 or more, the factor at (0, 0) is the list's DC value instead.
 Entries and DC values are unsigned, 1 to 255.
@@ -219,7 +232,7 @@ Entries and DC values are unsigned, 1 to 255.
 Inverse LFNST
 -------------
 
-The inverse LFNST runs where ``INTRA`` is 1 and ``LFNST_IDX`` is not 0.
+The inverse LFNST runs where ``INTRA`` is 1, ``LFNST_IDX`` is not 0, both sides are at least 4 and both transform fields are 0.
 Its input ``u[i]`` is the dequantized coefficient at the ``i``-th position of the 4x4 up-right diagonal scan, for ``i`` below ``nIn``.
 ``nIn`` is 8 for 4x4 and 8x8 TUs and 16 otherwise.
 There are ``nOut`` outputs, 48 where both sides are at least 8 and 16 otherwise.
@@ -250,6 +263,10 @@ With ``d`` the coefficients after LFNST and ``S = 20 - B``:
 
 The residual is ``clip16((r + 2^(S - 1)) >> S)``.
 
+A TS TU has no transform.
+Each residual is its dequantized coefficient, ``r[x][y] = c[x][y]``, with no rounding shift after it.
+A BDPCM TU is a TS TU whose levels you have already accumulated along the BDPCM direction, with the standard's 16-bit clip, and the block treats it as any other TS TU.
+
 Order of residuals
 ------------------
 
@@ -257,6 +274,7 @@ A TU of ``W * H`` residuals is sent in ``W * H / 4`` beats.
 Where both sides are at least 4, the TU is sent in 4x4 blocks in raster order, and each block row by row.
 A beat is one row of a block, with lane ``i`` at column ``x0 + i``.
 Where a side is 1 or 2, the TU is sent in raster order, row by row, four samples to a beat.
+TS TUs are sent in the same order and framing.
 TUs leave in the order they arrived.
 ``resid_first`` marks the first beat of a TU and ``resid_last`` its last.
 
@@ -394,6 +412,9 @@ Accesses that meet
 - A table access while TUs run takes the RAM's port for one cycle and stalls the unit that owns it for that cycle, so it always completes.
   A TU in flight during a write to a table that it uses gets undefined residuals, from old and new entries, and the block goes on.
   A read never changes residuals.
+- A TU uses the pass-1 table that ``TR_V`` names and the pass-2 table that ``TR_H`` names (none for a field of 3), the LFNST RAMs only where the LFNST runs, and the scaling lists only where ``SCALING_LIST`` is not 0.
+  A TS TU therefore reads no matrix table, so a matrix write never changes its residuals.
+  A write to lanes 0 to 6 of a table word reaches only the AXI word buffer and never changes a TU.
 - A register and a table access are served one at a time, in the order the AXI port accepted them.
   A read and a write that arrive together are served in either order.
 - The tile, transpose and reorder buffers are written and read by their own units only, never in the same word in one cycle.

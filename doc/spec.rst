@@ -33,6 +33,7 @@ One of the two waits a cycle in a register, so that outputs leave one a cycle.
 Unlike the reference, the products come from multipliers fed by the matrix macros rather than from shift-and-add constants, because the tables are loaded by software.
 DST-VII and DCT-VIII have no such symmetry and use one accumulator for each output.
 Pass 1 clips to 16 bits after its rounding, and pass 2 applies the final shift and clip.
+A transform skip (TS) TU passes both passes untransformed, as described in `Transform skip`_.
 
 ``iqit_transpose`` holds four quarters of 1,024 samples in 16 macros.
 A TU takes as many quarters as its pass-1 output needs (``Wc * H`` samples), so pass 1 can run up to three TUs ahead of pass 2, as with a 32x32 luma TU followed by its two 16x16 chroma TUs.
@@ -142,6 +143,70 @@ An assertion in ``iqit_lfnst`` stops the simulation at any edge where a total is
 The testbench itself reads only the ports and the macro pins, because the sign-off command fails a testbench that reaches inside the design.
 The mutant that loads the total register in every cycle (``q_move`` stuck at 1 at that load) is therefore equivalent, and it stays a listed survivor of the mutants check.
 
+Transform skip
+--------------
+
+Transform skip is added to release 1.2 as a functional ECO on its routed database, which makes release 1.3.
+The RTL in ``rtl/`` is the frozen design of release 1.2, which has no TS and gives undefined residuals for a transform field of 3.
+The patch in ``eco/`` adds TS to a copy of that RTL, and the ECO stage brings the changed logic into the routed database (see the *Azuma-IQIT integration notes* for what changes at the block's edge, which is only the new descriptor code).
+The sign-off configuration of the ECO runs the patched RTL with the patched testbench, which adds the run ``ts`` with every TS case, and the frozen configuration runs release 1.2 with the testbench of 1.2, which sends no TS TU.
+Release 1.2 counts the beats of a field of 3 as it does for DST-VII and DCT-VIII (a coded region of 16), so such a TU gives undefined residuals there but keeps the framing of the TUs that follow.
+
+On a TU of at most 32x32 samples, each pass treats a direction whose transform field is 3 as a one-point transform.
+Each input is then a vector of its own, with a weight of 1 and no output shift, which is the path that pass 1 already takes for a TU one sample high.
+The tile marks every TS input as the first and last of its vector, and so does the transpose for pass 2.
+Pass 1 therefore writes its input unchanged into the transpose, in the same order and count (``Wc * H``) as a column pass, and pass 2 sends it on unchanged to the reorder.
+No pass reads its matrix tables for a TS TU, and no new weight source or register is needed.
+The coded region of such a direction is its whole side, in the dequantizer, the tile and the transpose alike.
+On a TU with a side of 64, a field of 3 is read as release 1.2 reads it, as a DCT-II with a coded region of 16 in that direction.
+That keeps the transpose's quarter count of every TU as it was (no TU with a field of 3 takes two quarters), so the quarter allocation, which lies on the path from pass 1's output queue to the transpose's write counters, is unchanged.
+
+The dequantizer applies the TS scaling (``rect`` 0, shift 10, no dependent quantization) where both fields are 3.
+It keeps its position generator, so TS levels arrive in the same order as the levels of other TUs.
+
+Each unit decides by its own direction, so an invalid TS descriptor still gives every unit the same sample counts, and the block goes on.
+
+- A 3 in only one field passes that direction untransformed and transforms the other, with the scaling of a transformed TU.
+- TS with a side of 64 runs a DCT-II in each direction with a field of 3, with a coded region of 16 there, as release 1.2 does.
+- TS with an ``LFNST_IDX`` other than 0 skips the LFNST, which runs only with DCT-II in both directions.
+
+Dependent quantization is off for a TS TU, so the order of its levels matters only for their positions.
+A TS TU costs one cycle a sample in each pass, as a DCT-II TU of its size does (see `Throughput`_).
+
+The ECO
+~~~~~~~
+
+The patch changes the next state of registers in three units and of none elsewhere, besides pass 2, whose logic is unchanged but which reads the transpose's new marks.
+
+.. list-table:: Registers whose next state the patch changes
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Registers
+   * - ``iqit_dequant``
+     - the TU's shape, beat count and first group (a coded region of 32 for a field of 3), ``tu_dep_quant``, ``tu_shift`` (10 for TS) and ``st2_scale`` (``rect`` 0 for TS)
+   * - ``iqit_coef_tile``
+     - each bank's coded width and height and pass-1 settings (one point for a TS column), and the first and last marks of the macro reads
+   * - ``iqit_transpose``
+     - each slot's coded width, quarter count and pass-2 settings (one point for a TS row), the write counters that follow them, and the marks of its reads
+   * - ``iqit_pass`` (``u_pass2``)
+     - none of its own: its loads of the transpose's two marks move to the new marks
+   * - every other unit
+     - none
+
+No register is added, so the scan chains and the clock tree stay as they are.
+
+The ECO is made in three steps, all from the patched RTL and the base's routed database.
+Synthesis builds the patched copy of the RTL with the base's script.
+A patch generator (``scripts/eco_patch.py``) compares every register input, macro pin and output port of the patched netlist with the base's, first on 16,384 random patterns and then by proof with ABC for every endpoint whose cone holds a cell of a patched unit.
+For each changed endpoint it copies the patched netlist's cone, and it takes a net of the routed database in place of a copied cell only where ABC proves the two equal.
+A signal that enters an unchanged unit only through its changed value (the transpose's marks into pass 2) keeps that unit's cells: their loads of the old net move to the new one, and ABC proves the unit's endpoints before the move is taken.
+A net of the routed database that gains four new loads or more gets a buffer for them, and the new cells are taken in SLVT, since they stand in the free sites between the signed-off cells.
+The ECO stage (``flow/eco.tcl``) then takes the filler cells out, locks every cell of the base, places each new cell at the mean place of its loads and drivers and legalizes the new cells alone, routes the new and rewired nets, and repairs slew, capacitance, setup and hold on extracted wires in up to three rounds, with every base cell locked and without the repair's last step, which may change the clock tree.
+It puts back every filler cell that no new cell covers, fills the gaps, and saves a database after each step.
+The final stage of the flow writes the ECO's database, DEF, netlist, SPEF and GDS, and the ECO's netlist is proved equal to the patched netlist and that one to the patched RTL.
+
 Clocks and modes
 ----------------
 
@@ -242,7 +307,8 @@ These flops are left out of the scan chains.
 Any other access answers SLVERR.
 
 A core reset never hangs an AXI access that the slave has already accepted.
-The slave takes the core's reset state from a registered stage after the core synchronizer, and answers SLVERR for an access that the core has not acknowledged.
+The slave takes the core's reset state from a window flop in ``iqit_clk_rst``, which is set while any stage of the core reset or any copy is asserted and for two cycles after the copies release (edge 8 in the table above after a long pulse), and it answers SLVERR for an access that the core has not acknowledged.
+So no core access reaches ``iqit_table_load`` or the core registers while a unit is still in reset.
 A table word reaches ``iqit_table_load`` whole from the AXI word buffer, and the macro takes all its bits at one clock edge, so the word is written whole or not at all.
 
 An AXI reset alone resets the slave and drops its transfer in flight without a response.
@@ -535,6 +601,18 @@ The passes overlap through the transpose quarters, so a TU costs the longer of i
      - 4 x 4
      - 24
      - 1.5
+   * - 32x32 TS
+     - 1,024
+     - 1,024 x 1
+     - 1,024 x 1
+     - 1,024
+     - 1.0
+   * - 4x4 TS
+     - 16
+     - 16 x 1
+     - 16 x 1
+     - 16
+     - 1.0
 
 The LFNST takes one input and gives one output a cycle, so it needs ``nIn + nOut`` cycles a TU.
 It works on one tile bank while the passes work from the other, and limits the rate only for 4x4 TUs (8 + 16 = 24 cycles).
