@@ -128,7 +128,8 @@ def build(args, work, netlist_path, root):
         netlist.fail(TAG, "no cell models")
     models = root / "tb" / "models"
     sources = [cells, models / "iqit_macro_rules.sv", *[models / f"{macro}.sv" for macro in netlist.MACROS],
-               netlist_path, root / "tb" / "iqit_tb.sv", root / "tests" / "power" / "power_main.cpp"]
+               netlist_path, *[root / name for name in json.loads((root / args.design).read_text())["bench"]["files"]],
+               root / "tests" / "power" / "power_main.cpp"]
     digest = hashlib.sha256()
     for source in sources:
         if not source.is_file():
@@ -159,6 +160,7 @@ def main():
     parser.add_argument("--def", dest="def_path", default="build/iqit/place/iqit.def")
     parser.add_argument("--sdc", default="build/iqit/place/iqit.sdc")
     parser.add_argument("--spef", help="extracted parasitics; without them the figure is an estimate")
+    parser.add_argument("--design", default="design.json", help="design description, relative to the root")
     parser.add_argument("--work", default="build/iqit/checks/idle_power")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--verilator", default="verilator")
@@ -184,9 +186,9 @@ def main():
         netlist.fail(TAG, str(error))
 
     # Find the windows on the RTL, which runs the same cycles as the netlist.
-    design = json.loads((root / "design.json").read_text())
+    design = json.loads((root / args.design).read_text())
     rtl_sources = [root / name for name in design["files"]] + sorted((root / "tb" / "models").glob("*.sv"))
-    rtl_sources.append(root / "tb" / "iqit_tb.sv")
+    rtl_sources += [root / name for name in design["bench"]["files"]]
     windows = {}
     if args.simulator:
         file_list = work / "rtl.f"

@@ -26,6 +26,7 @@ def fail(message):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=str(ROOT), help="checkout whose RTL and models are simulated")
+    parser.add_argument("--design", default="design.json", help="design description, relative to the root")
     parser.add_argument("--work", default="build/iqit/checks/reset_xcheck")
     parser.add_argument("--simulator", help="a four-state simulator command, to which -f FILE, --top and the "
                                             "testbench are added")
@@ -38,7 +39,7 @@ def main():
         fail("no four-state simulator given (--simulator)")
 
     # sources: the design's files, the cell and macro models and the testbench
-    design_file = root / "design.json"
+    design_file = root / args.design
     if not design_file.is_file():
         fail(f"no {design_file}")
     design = json.loads(design_file.read_text())
@@ -47,7 +48,7 @@ def main():
     sources.append(ROOT / "tests" / "xcheck" / f"{TOP}.sv")
     missing = [str(source) for source in sources if not source.is_file()]
     if not design.get("files") or missing:
-        fail(f"missing sources: {' '.join(missing) or 'design.json lists no files'}")
+        fail(f"missing sources: {' '.join(missing) or f'{args.design} lists no files'}")
     file_list = work / "sources.f"
     file_list.write_text("".join(f"{source}\n" for source in sources))
     progress(f"{len(sources)} files from {root}")
