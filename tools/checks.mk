@@ -15,6 +15,8 @@ OPENROAD ?= openroad
 CHECK_THREADS ?= $(NUM_CORES)
 
 CHECK_STAGE ?= place
+# design description whose RTL and testbench the RTL runs read
+CHECK_DESIGN ?= design.json
 CHECK_DIR := $(DESIGN_DIR)/$(CHECK_STAGE)
 CHECK_OUT := $(DESIGN_DIR)/checks/$(CHECK_STAGE)
 CHECK_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),$(CHECK_DIR)/$(DESIGN).spef)
@@ -36,7 +38,7 @@ scan-flush:
 
 # Control outputs after both resets, four-state from an unknown start on the RTL
 reset-xcheck:
-	python3 scripts/reset_xcheck.py --work $(DESIGN_DIR)/checks/reset_xcheck \
+	python3 scripts/reset_xcheck.py --design $(CHECK_DESIGN) --work $(DESIGN_DIR)/checks/reset_xcheck \
 	  --simulator "$(POPPY) sim --seed 1"
 
 # SLVT share, hold-buffer area and utilization
@@ -54,7 +56,7 @@ clock-check:
 
 # Idle against workload standard-cell power, windows found on the RTL
 idle-power:
-	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/idle_power.py --def $(CHECK_DIR)/$(DESIGN).def \
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/idle_power.py --design $(CHECK_DESIGN) --def $(CHECK_DIR)/$(DESIGN).def \
 	  --sdc $(CHECK_DIR)/$(DESIGN).sdc \
 	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECK_OUT)/idle_power --openroad $(OPENROAD) \
 	  --verilator $(VERILATOR) --simulator "$(POPPY) sim" --threads $(CHECK_THREADS)
