@@ -137,10 +137,13 @@ signoff: final eco-final
 # Pictures of the final layout: its units, as the README shows them, and the routed view
 PICTURE_DEF ?= $(FINAL_DIR)/$(DESIGN).def
 PICTURE_DIR ?= $(FINAL_DIR)
+# pattern of instance names that the units picture marks, such as /eco_ for the ECO's cells
+PICTURE_MARK ?=
 
 picture:
 	@rm -f $(PICTURE_DIR)/units.png $(PICTURE_DIR)/routed.png
-	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/unit_picture.py --def $(PICTURE_DEF) --out $(PICTURE_DIR)/units.png
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/unit_picture.py --def $(PICTURE_DEF) --out $(PICTURE_DIR)/units.png \
+	  $(if $(PICTURE_MARK),--mark '$(PICTURE_MARK)')
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_DIR)/routed.png \
 	  QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/layout_picture.tcl > $(PICTURE_DIR)/picture.log 2>&1 \
@@ -158,9 +161,14 @@ ECO_SRC := $(BUILD)/eco/src
 ECO_CONFIG := signoff/iqit_ts.toml
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 
-.PHONY: eco-src eco-bench eco-mutants eco-coverage eco-views eco-own-checks
+.PHONY: eco-src eco-src-copy eco-bench eco-mutants eco-coverage eco-views eco-own-checks
 
+# Several checks start side by side in CI, each from eco-src, so the copy is made under a lock.
 eco-src:
+	@mkdir -p $(dir $(ECO_SRC))
+	@flock $(ECO_SRC).lock $(MAKE) --no-print-directory eco-src-copy
+
+eco-src-copy:
 	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_SRC)
 	@cp -r rtl tb $(ECO_SRC).new/
 	@for patch_file in $(ECO_PATCHES); do \

@@ -112,6 +112,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=960, help="picture width in pixels")
     parser.add_argument("--text", type=float, default=7.0, help="height of the macro labels in um")
+    parser.add_argument("--mark", help="pattern of the instance names to draw in black over the units, such as an ECO's cells")
     args = parser.parse_args()
 
     # read the masters and the layout
@@ -131,6 +132,8 @@ def main():
 
     # sort the cells by unit, the prefix of their instance names, leaving the clock gates' wrappers out
     cells = {}
+    marked = db.Region()
+    mark = re.compile(args.mark) if args.mark else None
     macros = {}
     moments = {}
     other = db.Region()
@@ -144,6 +147,8 @@ def main():
         if kind in ("CORE SPACER", "CORE WELLTAP") or master_name.startswith(("FILLER", "DECAP")):
             core.insert(box)
             continue
+        if mark is not None and mark.search(name):
+            marked.insert(box)
         unit = name.split("/")[0][2:] if name.startswith("u_") and "/" in name else None
         if unit is not None and not master_name.startswith("ICG"):
             area, moment = moments.get(unit, (0, 0))
@@ -180,6 +185,13 @@ def main():
     for unit in units:
         if unit in cells:
             top.shapes(layer(colours[unit], colours[unit])).insert(cells[unit].merged())
+
+    # draw the marked cells in pure black, each widened by 0.5 um so that a single cell shows
+    if mark is not None:
+        if marked.is_empty():
+            fail(f"no instance matches {args.mark}")
+        top.shapes(layer(0x000000, 0x000000)).insert(marked.sized(round(0.5 * scale)).merged())
+        progress(f"{marked.count()} cells marked ({args.mark})")
 
     # draw the macros lighter, with a frame in the unit's colour
     labels = db.Region()
@@ -244,6 +256,8 @@ def main():
     entries = [(unit, colours[unit], colours[unit]) for unit in units]
     entries += [("cells outside the units", OTHER_COLOUR, OTHER_COLOUR),
                 ("SRAM macro", tint(0x808080, 0.6), 0x808080), ("pin", INK, INK)]
+    if mark is not None:
+        entries.append(("marked cell", 0x000000, 0x000000))
     legend_height = 0.9 * args.text
     swatch = round(legend_height * scale)
     gap = round(0.5 * legend_height * scale)
