@@ -119,7 +119,8 @@ Patched RTL and testbench
 -------------------------
 
 On the last patch the twelve runs of the patched testbench pass (``make eco-bench``), with ``FIGURE ts_cycles_32x32 2014`` (a 32x32 TS TU alone, last level beat to last residual beat) and ``FIGURE ts_latency_4x4_cycles 52``.
-The mutants (30 of 30, and 19 of 20 in control logic) and coverage (99.63% of lines, 99.15% of branches) were measured on an earlier version of the patch, before E9 and E10; CI runs both on the last patch.
+CI on a clean clone of ``ad0a599`` measured the mutants of the patched RTL at 30 of 30, and 19 of 20 in control logic (the survivor is the equivalent ``u_lfnst.q_move`` stuck at 1), and coverage at 99.63% of lines and 99.15% of branches.
+The same CI run built the ECO from an empty build folder and read the same figures (flow -53.3 ps, sign-off -55.1 ps at 115 endpoints), with both proofs passing; it passed, 7 checks of 7, in 1,136 s.
 
 Reset input through the views
 -----------------------------
