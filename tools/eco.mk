@@ -128,3 +128,7 @@ $(ECO_EQCHECK_FINAL_DIR)/pass.rpt: $(DESIGN_DIR)/stamps/eco-eqcheck-final.inputs
 eco-eqcheck: eco-final
 	$(MAKE) --no-print-directory $(ECO_EQCHECK_SYNTH_DIR)/pass.rpt $(ECO_EQCHECK_FINAL_DIR)/pass.rpt
 	@cat $(ECO_EQCHECK_SYNTH_DIR)/pass.rpt $(ECO_EQCHECK_FINAL_DIR)/pass.rpt
+
+# the ECO's proofs under a neutral name
+.PHONY: eco-equivalence
+eco-equivalence: eco-eqcheck
