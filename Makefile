@@ -68,7 +68,7 @@ ci-layout: final
 # The ECO stage on the final database, its proofs, and its routing and slack
 ci-eco: eco-synth final
 	$(MAKE) --no-print-directory eco-final
-	$(MAKE) --no-print-directory -j 2 eco-eqcheck ci-eco-layout
+	$(MAKE) --no-print-directory -j 2 eco-equivalence ci-eco-layout
 
 ci-eco-layout: eco-final
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,routing,slack --out $(SIGNOFF_OUT)/ci-eco-layout -j $(SIGNOFF_JOBS)
@@ -127,7 +127,7 @@ signoff: final eco-final
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
 	$(MAKE) --no-print-directory eco-views
 	$(MAKE) --no-print-directory eco-own-checks
-	$(MAKE) --no-print-directory eco-eqcheck
+	$(MAKE) --no-print-directory eco-equivalence
 	@echo "signoff: the base and the ECO side by side, $(SIGNOFF_JOBS) jobs each"
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/iqit -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-iqit.log 2>&1 & base=$$!; \
 	  $(SIGNOFF) run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/iqit_ts -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-iqit_ts.log 2>&1; eco=$$?; \
