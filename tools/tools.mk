@@ -25,11 +25,13 @@ RTL_FILES ?= rtl/iqit_pkg.sv $(filter-out rtl/iqit_pkg.sv,$(sort $(wildcard rtl/
 FORCE:
 
 # Write the hashes of a stage's files and settings, moving the date only when they change
+# Each make writes a temporary file of its own, since CI runs several makes that judge the same
+# stamps at once, and with one shared name a make could read the half-written file of another.
 define content_stamp
 $(DESIGN_DIR)/stamps/$(1).inputs: FORCE $(2)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) | sed 's|  .*/|  |'; echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@tmp=$$$$(mktemp $$@.XXXXXX); { sha256sum $(2) | sed 's|  .*/|  |'; echo '$(3)'; } > $$$$tmp; \
+	if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; echo "$(1): inputs changed"; fi
 endef
 
 # Synthesis
