@@ -107,6 +107,15 @@ proc eco_remove {inst_name} {
   }
   odb::dbInst_destroy $inst
 }
+set near {}
+proc eco_near {inst_name original_name} {
+  global block near
+  set original [$block findInst $original_name]
+  if {$original eq "NULL"} {
+    error "eco: no instance $original_name to place $inst_name by"
+  }
+  dict set near $inst_name [$original getLocation]
+}
 proc eco_touched {net_name} {
   global patch_touched
   lappend patch_touched $net_name
@@ -123,12 +132,18 @@ foreach inst $new_cells {
 }
 puts "eco: [llength $new_cells] cells added by the patch"
 
-# Start each new cell at the mean place of the cells that its outputs drive and of the cells that drive
-# its inputs, each counted once, so that a cone stands between its sources and its endpoint, then
-# legalize the new cells alone. A cell next to new cells takes their places once they have one, so the
-# passes settle the chains from both ends.
+# Start a copy of a layout cell where its original stands, and each other new cell at the mean place
+# of the cells that its outputs drive and of the cells that drive its inputs, each counted once, so
+# that a cone stands between its sources and its endpoint, then legalize the new cells alone. A cell
+# next to new cells takes their places once they have one, so the passes settle the chains from both ends.
+dict for {name location} $near {
+  set inst [$block findInst $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
 for {set pass 0} {$pass < 12} {incr pass} {
   foreach inst $new_cells {
+    if {[dict exists $near [$inst getName]]} continue
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -162,13 +177,18 @@ check_placement
 save_step patched
 
 # Route the new and rewired nets, globally and then in detail
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
 proc touched_nets {} {
   global block cells_before nets_before
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] &&
-        [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    if {[dict exists $cells_before $name]} {
+      lassign [dict get $cells_before $name] master location
+      if {[footprint $master] eq [footprint [[$inst getMaster] getName]] && $location eq [$inst getLocation]} continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -185,6 +205,44 @@ proc touched_nets {} {
   }
   return $touched
 }
+# Swap the cells of failing setup paths to the fastest threshold voltage in place. The three
+# threshold variants of a cell share its footprint and pin shapes, so no cell moves and no wire
+# changes. Registers and the clock tree keep theirs.
+proc swap_threshold {margin} {
+  global block
+  set swapped 0
+  for {set pass 1} {$pass <= 20} {incr pass} {
+    set count 0
+    foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 \
+                   -slack_max $margin] {
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL"} continue
+        set cell [$inst liberty_cell]
+        if {$cell eq "NULL"} continue
+        set db_inst [$block findInst [get_full_name $inst]]
+        if {[[$db_inst getMaster] isSequential]} continue
+        if {![regsub {_ASAP7_75t_(R|L)$} [$cell name] {_ASAP7_75t_SL} target]} continue
+        set clock 0
+        foreach iterm [$db_inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set clock 1
+          }
+        }
+        if {$clock} continue
+        set faster [get_lib_cells -quiet */$target]
+        if {[llength $faster] == 0} continue
+        replace_cell $inst [lindex $faster 0]
+        incr count
+      }
+    }
+    incr swapped $count
+    if {$count == 0} break
+  }
+  puts "eco: $swapped cells of failing paths swapped to the fastest threshold voltage"
+}
+
 proc route_touched {tag} {
   global block out
   set touched [touched_nets]
@@ -218,13 +276,14 @@ save_step routed
 
 # Repair slew, capacitance, setup and hold on the extracted wires, then route what changed, in rounds
 # until both meet. Every cell of the start database stays locked, so only new cells move, and setup
-# repair leaves out its last step, which may change the clock tree. Hold repair aims at a margin under
-# the start database's own worst hold slack, so that it pads the new paths and none of the signed-off ones.
+# repair leaves out its last step, which may change the clock tree. Cells of failing paths first take
+# the fastest threshold voltage in place, which costs no cell and no wire.
 source [file join [file dirname [file normalize [info script]]] hold_slew.tcl]
 set nets_rerouted 0
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   repair_design
+  swap_threshold 5
   repair_timing -setup -setup_margin 5 -skip_last_gasp -remap
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
   buffer_hold_slew $out/hold_slew_$round.rpt

@@ -214,6 +214,23 @@ class Design:
         self.order = order
         self.values = values
 
+    # Value of one cell output from the values of its input pins
+    def evaluate(self, master, pin, pin_values, words):
+        if not hasattr(self, "compiled"):
+            self.compiled = {}
+        key = (master, pin)
+        if key not in self.compiled:
+            function = self.liberty[master]["functions"].get(pin)
+            if function is None:
+                raise SystemExit(f"eco_patch: {master} pin {pin} has no function in the Liberty files")
+            expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+            expression = re.sub(r"\b([A-Za-z_]\w*)\b", r"pin_values['\1']", expression)
+            if expression.strip() in ("0", "1"):
+                expression = f"constant({expression.strip()})"
+            self.compiled[key] = compile(expression, master, "eval")
+        zeros = numpy.zeros(words, dtype=numpy.uint64)
+        return eval(self.compiled[key], {"pin_values": pin_values, "constant": lambda bit: ~zeros if bit else zeros})
+
     # Nets whose cone holds a cell of one of the given units
     def unit_flags(self, units):
         flags = {}
@@ -339,6 +356,489 @@ def prove_endpoints(base, patched, pairs, work, abc):
     return [output in constant for output in outputs]
 
 
+# Rebuild late new cones from the layout's own cones (see main)
+def rectify(args, liberty, layout, patched, source_of, new_cells, new_nets, moves, built, reused):
+    words = args.words
+    arrival = {}
+    for line in open(args.arrivals):
+        if line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 2:
+            raise SystemExit(f"eco_patch: {args.arrivals}: cannot read the line {line!r}")
+        arrival[unescape(fields[0])] = float(fields[1])
+    origin = {net: source for source, net in built.items() if net in new_nets}
+
+    def values_of(net):
+        if net in new_nets:
+            return patched.values[origin[net]]
+        return layout.values[net]
+
+    # Arrival estimate of a new net: its latest input and one cell delay for each new cell
+    estimates = {}
+
+    def estimate(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in estimates:
+                stack.pop()
+                continue
+            if current not in new_nets:
+                estimates[current] = arrival.get(current, 0.0)
+                stack.pop()
+                continue
+            cell, _ = new_nets[current]
+            master, connections, _ = new_cells[cell]
+            inputs = [n for p, n in connections.items() if pin_direction(liberty, master, p) != "output"]
+            waiting = [n for n in inputs if n not in estimates]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            estimates[current] = max([estimates[n] for n in inputs] or [0.0]) + args.level_ps
+            stack.pop()
+        return estimates[net]
+
+    # Nets that can stand in for an old net: the new nets, and the layout nets that carry patched nets
+    candidates = sorted(set(origin) | set(reused.values()))
+    candidate_bits = numpy.stack([values_of(net) for net in candidates]).view(numpy.uint8)
+    position = {net: index for index, net in enumerate(layout.order)}
+    patched_hashes = set(patched.signatures.values())
+
+    candidate_values = numpy.stack([values_of(net) for net in candidates])
+
+    # Leaves (registers, ports and macro pins) that a net depends on
+    supports = {}
+
+    def support(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in supports:
+                stack.pop()
+                continue
+            if current in new_nets:
+                cell, _ = new_nets[current]
+                master, connections, _ = new_cells[cell]
+                inputs = [n for p, n in connections.items() if pin_direction(liberty, master, p) != "output"]
+            elif combinational(current):
+                inputs = inputs_of(current)
+            else:
+                supports[current] = frozenset([current])
+                stack.pop()
+                continue
+            waiting = [n for n in inputs if n not in supports]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            supports[current] = frozenset().union(*[supports[n] for n in inputs])
+            stack.pop()
+        return supports[net]
+
+    targets = collections.OrderedDict()
+    for instance, pin, old, target in moves:
+        if target in new_nets and old in layout.driver:
+            targets.setdefault((old, target), []).append((instance, pin))
+
+    def inputs_of(net):
+        name, _ = layout.driver[net]
+        master, pins_of = layout.cells[name]
+        return [n for p, n in pins_of.items() if pin_direction(liberty, master, p) != "output"]
+
+    def combinational(net):
+        return net in layout.driver and not layout.sequential(layout.driver[net][0])
+
+    # Substitutions that make the old cone carry the new signal, best estimate first
+    def options(old, target):
+        wanted = values_of(target)
+        cone = []
+        depth = {old: 0}
+        queue = collections.deque([old])
+        while queue and len(depth) < 4000:
+            net = queue.popleft()
+            cone.append(net)
+            if not combinational(net):
+                continue
+            for input_net in inputs_of(net):
+                if input_net not in depth:
+                    depth[input_net] = depth[net] + 1
+                    queue.append(input_net)
+        nearby = [net for net in cone if 0 < depth[net] <= 8]
+        cone.sort(key=lambda net: position.get(net, -1))
+        inside = set(cone)
+        feeds = collections.defaultdict(list)
+        for later in cone:
+            if combinational(later):
+                for input_net in inputs_of(later):
+                    if input_net in inside:
+                        feeds[input_net].append(later)
+
+        def region_of(substitution):
+            depends = set(substitution)
+            stack = list(substitution)
+            while stack:
+                for later in feeds.get(stack.pop(), []):
+                    if later not in depends:
+                        depends.add(later)
+                        stack.append(later)
+            return sorted(depends - set(substitution), key=lambda later: position[later])
+
+        def carries(substitution, region):
+            values = {net: values_of(substitute) for net, substitute in substitution.items()}
+            for later in region:
+                name, output_pin = layout.driver[later]
+                master, pins_of = layout.cells[name]
+                pin_values = {p: values.get(n, layout.values.get(n)) for p, n in pins_of.items()
+                              if pin_direction(liberty, master, p) != "output"}
+                values[later] = layout.evaluate(master, output_pin, pin_values, words)
+            return old in values and numpy.array_equal(values[old], wanted)
+
+        def simulate_region(fixed, region):
+            values = dict(fixed)
+            for later in region:
+                name, output_pin = layout.driver[later]
+                master, pins_of = layout.cells[name]
+                pin_values = {p: values.get(n, layout.values.get(n)) for p, n in pins_of.items()
+                              if pin_direction(liberty, master, p) != "output"}
+                values[later] = layout.evaluate(master, output_pin, pin_values, words)
+            return values[old]
+
+        def ranked(net, indices):
+            ranks = []
+            bits = layout.values[net].view(numpy.uint8)
+            for index in indices:
+                substitute = candidates[index]
+                if substitute in inside:
+                    continue
+                distance = int(numpy.unpackbits(candidate_bits[index] ^ bits).sum())
+                ranks.append((not support(net) <= support(substitute), distance, substitute))
+            return sorted(ranks)
+
+        trials = []
+        # one net of the cone: a candidate must give the endpoint's new values wherever the net is seen there
+        zeros = numpy.zeros(words, dtype=numpy.uint64)
+        ones = ~zeros
+        for net in nearby:
+            if arrival.get(net, 0.0) > arrival.get(old, 0.0) - 2 * args.level_ps:
+                continue
+            region = region_of({net: None})
+            if old not in region:
+                continue
+            high = simulate_region({net: ones}, region)
+            low = simulate_region({net: zeros}, region)
+            observed = high ^ low
+            if ((~observed) & (high ^ wanted)).any():
+                continue
+            required = ~(high ^ wanted)
+            valid = numpy.nonzero(~((candidate_values ^ required) & observed).any(axis=1))[0]
+            # Where the patterns never show the net at the endpoint, only a net that depends on all that
+            # it depends on is taken, and ABC decides
+            choices = [choice for choice in ranked(net, valid) if observed.any() or not choice[0]]
+            for apart, distance, substitute in choices[:3]:
+                trials.append(({net: substitute}, apart, distance))
+        # the first nets of the cone whose values no patched net carries, each by its best new net
+        frontier = [net for net in cone if layout.signatures[net] not in patched_hashes and net != old
+                    and (not combinational(net) or all(layout.signatures[n] in patched_hashes for n in inputs_of(net)))]
+        substitution = {}
+        apart = False
+        for net in frontier:
+            bits = layout.values[net].view(numpy.uint8)
+            distance = numpy.unpackbits(candidate_bits ^ bits, axis=1).sum(axis=1)
+            close = [index for index in numpy.argsort(distance, kind="stable")[:20]
+                     if 0 < distance[index] <= 64 * words // 4]
+            best = ranked(net, close)[:1]
+            if not best:
+                substitution = {}
+                break
+            apart = apart or best[0][0]
+            substitution[net] = best[0][2]
+        if substitution:
+            trials.append((substitution, apart, 0))
+        found = []
+        for substitution, apart, distance in trials:
+            region = region_of(substitution)
+            if old not in region or not carries(substitution, region):
+                continue
+            # each old cell keeps its delay in the layout, from its latest input to its output
+            times = {net: estimate(substitute) for net, substitute in substitution.items()}
+            for later in region:
+                inputs = inputs_of(later)
+                delay = arrival.get(later, 0.0) - max(arrival.get(n, 0.0) for n in inputs)
+                times[later] = max(times.get(n, arrival.get(n, 0.0)) for n in inputs) + delay
+            after = times[old]
+            cells = len({layout.driver[later][0] for later in region})
+            found.append(((apart, after, cells, distance), substitution, region))
+        found.sort(key=lambda option: option[0])
+        return found
+
+    plans = {}
+    for (old, target), pins in targets.items():
+        before = estimate(target)
+        if before < args.late_ps:
+            continue
+        found = [option for option in options(old, target) if option[0][1] <= before - 10.0]
+        if not found:
+            print(f"eco_patch: {target} (estimate {before:.0f} ps): the layout's cone of {old} gives no earlier "
+                  f"rebuild", flush=True)
+            continue
+        plans[(old, target)] = (before, found)
+
+    # Copy the old cells from the replaced nets to the endpoint, with the new nets in their place
+    def copy_region(substitution, region, tag, cells_now, nets_now):
+        copies = {}
+        copied_nets = {}
+        for later in region:
+            name, output_pin = layout.driver[later]
+            if name not in copies:
+                unit = name.split("/")[0] + "/" if "/" in name else ""
+                copies[name] = f"{unit}{args.prefix}{tag}_{len(copies) + 1}"
+            copied_nets[later] = f"{copies[name]}_{output_pin}"
+        for name, cell in copies.items():
+            master, pins_of = layout.cells[name]
+            connections = {}
+            for pin, net in pins_of.items():
+                if pin_direction(liberty, master, pin) == "output":
+                    if net in copied_nets:
+                        connections[pin] = copied_nets[net]
+                        nets_now[copied_nets[net]] = (cell, pin)
+                else:
+                    connections[pin] = substitution.get(net, copied_nets.get(net, net))
+            cells_now[cell] = (master, connections, ("layout", name))
+        return copied_nets
+
+    def check_design(cells_now, moves_now):
+        cells = {name: (master, dict(pins)) for name, (master, pins) in layout.cells.items()}
+        for instance, pin, old, target in moves_now:
+            cells[instance][1][pin] = target
+        for cell, (master, connections, _) in cells_now.items():
+            cells[cell] = (master, dict(connections))
+        check = Design(None, liberty, source_of, parsed=(layout.ports, cells))
+        check.simulate(words)
+        return check
+
+    # Prove every option of every signal at once, each in a trial copy, and take the best proved one
+    trial_cells = dict(new_cells)
+    trial_nets = dict(new_nets)
+    trials = []
+    for index, ((old, target), (before, found)) in enumerate(plans.items()):
+        for rank, (_, substitution, region) in enumerate(found[:20]):
+            copied = copy_region(substitution, region, f"trial_{index}_{rank}", trial_cells, trial_nets)
+            trials.append(((old, target), rank, copied[old]))
+    if not trials:
+        print("eco_patch: no cone rebuilt from the layout's", flush=True)
+        return new_cells, new_nets, moves
+    check = check_design(trial_cells, moves)
+    equal = prove_endpoints(check, patched, [(fixed, origin[key[1]]) for key, _, fixed in trials],
+                            f"{args.work}/rebuilt_trials", args.abc)
+    chosen = {}
+    for (key, rank, _), same in zip(trials, equal):
+        if same and key not in chosen:
+            chosen[key] = rank
+    print(f"eco_patch: ABC proved {sum(equal)} of {len(trials)} options, for {len(chosen)} of {len(plans)} signals",
+          flush=True)
+
+    cells_now = {cell: (master, dict(connections), source) for cell, (master, connections, source) in new_cells.items()}
+    nets_now = dict(new_nets)
+    fixes = {}
+    for index, (key, rank) in enumerate(chosen.items()):
+        old, target = key
+        before, found = plans[key]
+        (apart, after, cells_copied, distance), substitution, region = found[rank]
+        copied = copy_region(substitution, region, f"rebuilt_{index + 1}", cells_now, nets_now)
+        fixes[target] = copied[old]
+        replaced = ", ".join(f"{substitute} for {net}" for net, substitute in substitution.items())
+        print(f"eco_patch: {target} (estimate {before:.0f} ps) rebuilt from the layout's cone of {old}, "
+              f"{cells_copied} cells copied, estimate {after:.0f} ps: {replaced}", flush=True)
+    moves_now = [(instance, pin, old, fixes.get(target, target)) for instance, pin, old, target in moves]
+
+    # Sweep the new cells that nothing uses any more
+    used = set()
+    stack = [target for _, _, _, target in moves_now]
+    while stack:
+        net = stack.pop()
+        if net in used:
+            continue
+        used.add(net)
+        if net in nets_now:
+            cell, _ = nets_now[net]
+            master, connections, _ = cells_now[cell]
+            stack.extend(n for p, n in connections.items() if pin_direction(liberty, master, p) != "output")
+    kept_cells = {cell for net, (cell, _) in nets_now.items() if net in used}
+    dropped = len(cells_now) - len(kept_cells)
+    cells_now = {cell: value for cell, value in cells_now.items() if cell in kept_cells}
+    nets_now = {net: value for net, value in nets_now.items() if value[0] in kept_cells and net in used}
+    for cell, (master, connections, source) in cells_now.items():
+        for pin in [p for p, n in connections.items()
+                    if pin_direction(liberty, master, p) == "output" and n not in nets_now]:
+            del connections[pin]
+    if not fixes:
+        print("eco_patch: no cone rebuilt from the layout's", flush=True)
+        return new_cells, new_nets, moves
+
+    # Prove the chosen ones again as they stand in the patch
+    check = check_design(cells_now, moves_now)
+    pairs = [(fixed, origin[target]) for target, fixed in fixes.items()]
+    equal = prove_endpoints(check, patched, pairs, f"{args.work}/rebuilt_proof", args.abc)
+    if not all(equal):
+        raise SystemExit(f"eco_patch: ABC did not prove {equal.count(False)} rebuilt signals equal to the patched "
+                         f"netlist: {[pair for pair, same in zip(pairs, equal) if not same][:5]}")
+    print(f"eco_patch: {len(fixes)} cones rebuilt from the layout's and proved, {dropped} new cells no longer used",
+          flush=True)
+    return cells_now, nets_now, moves_now
+
+
+# Map the new cells of some units again with ABC for delay alone (see main)
+def remap(args, liberty, layout, source_of, new_cells, new_nets, moves):
+    import fnmatch
+    import os
+    import subprocess
+    words = args.words
+    units = tuple(unit + "/" for unit in args.remap_units)
+    chosen = {cell for cell, (master, connections, source) in new_cells.items()
+              if cell.startswith(units) and not isinstance(source, tuple)}
+    if not chosen:
+        print("eco_patch: no new cells to map again", flush=True)
+        return new_cells, new_nets
+    work = os.path.join(args.work, "remap")
+    os.makedirs(work, exist_ok=True)
+
+    # The library: combinational cells of the new cells' threshold voltage that the flow may use
+    library = os.path.join(work, "cells.lib")
+    with open(library, "w") as out:
+        header = True
+        for path in args.lib:
+            if args.threshold_suffix.strip("_") + "VT" not in path.split("/")[-1]:
+                continue
+            opener = gzip.open if path.endswith(".gz") else open
+            text = opener(path, "rt").read()
+            starts = [match.start() for match in re.finditer(r"\n\s*cell\s*\(", text)]
+            if not starts:
+                continue
+            if header:
+                out.write(text[:starts[0]])
+                header = False
+            for start in starts:
+                depth = 0
+                end = text.index("{", start)
+                while True:
+                    if text[end] == "{":
+                        depth += 1
+                    elif text[end] == "}":
+                        depth -= 1
+                        if depth == 0:
+                            break
+                    end += 1
+                name = re.search(r'cell\s*\(\s*"?(\w+)', text[start:end]).group(1)
+                if name not in liberty or liberty[name]["sequential"] or \
+                        any(fnmatch.fnmatchcase(name, pattern) for pattern in args.remap_dont_use):
+                    continue
+                if sum(1 for direction in liberty[name]["pins"].values() if direction == "output") != 1:
+                    continue
+                out.write(text[start:end + 1] + "\n")
+        out.write("}\n")
+
+    # The chosen cells as one network: its inputs are the nets that they read and do not drive, and its
+    # outputs the nets that other cells, moved endpoints or other new cells read
+    driven = {}
+    for cell in chosen:
+        master, connections, _ = new_cells[cell]
+        for pin, net in connections.items():
+            if pin_direction(liberty, master, pin) == "output":
+                driven[net] = (cell, pin)
+    read_outside = set(target for _, _, _, target in moves)
+    for cell, (master, connections, _) in new_cells.items():
+        if cell not in chosen:
+            read_outside.update(n for p, n in connections.items() if pin_direction(liberty, master, p) != "output")
+    outputs = sorted(net for net in driven if net in read_outside)
+    names = {}
+
+    def name_of(net):
+        return names.setdefault(net, f"s{len(names)}")
+
+    lines = []
+    inputs = set()
+    for cell in sorted(chosen):
+        master, connections, _ = new_cells[cell]
+        pins = sorted(p for p in connections if pin_direction(liberty, master, p) != "output")
+        for pin in pins:
+            if connections[pin] not in driven:
+                inputs.add(connections[pin])
+        for pin, net in connections.items():
+            if pin_direction(liberty, master, pin) == "output":
+                lines.append(".names " + " ".join(name_of(connections[p]) for p in pins) + f" {name_of(net)}")
+                lines.extend(function_rows(liberty[master]["functions"][pin], pins))
+    with open(os.path.join(work, "cone.blif"), "w") as out:
+        out.write(".model cone\n.inputs " + " ".join(name_of(n) for n in sorted(inputs)) + "\n")
+        out.write(".outputs " + " ".join(name_of(n) for n in outputs) + "\n" + "\n".join(lines) + "\n.end\n")
+    script = ("read_lib -w cells.lib; read_blif cone.blif; strash; dch -f; map; topo; buffer; upsize; dnsize; "
+              "stime; write_verilog mapped.v")
+    result = subprocess.run([args.abc, "-c", script], cwd=work, capture_output=True, text=True, timeout=3600)
+    if result.returncode != 0 or not os.path.exists(os.path.join(work, "mapped.v")):
+        raise SystemExit(f"eco_patch: ABC failed to map the new cells: {result.stdout[-2000:]} {result.stderr[-2000:]}")
+    timing = re.findall(r"Gates =\s*(\d+).*?Delay =\s*([\d.]+) ps", re.sub(r"\x1b\[[0-9;]*m", "", result.stdout))
+
+    # Read the mapped network back; an output that ABC ties to an input or a constant keeps its cells
+    text = open(os.path.join(work, "mapped.v")).read()
+    net_of = {name: net for net, name in names.items()}
+    kept = set()
+    for left, right in re.findall(r"assign\s+(\S+)\s*=\s*([^;]+);", text):
+        kept.add(net_of.get(left, left))
+    if kept:
+        print(f"eco_patch: ABC tied {len(kept)} outputs to an input or a constant, so the cells are kept", flush=True)
+        return new_cells, new_nets
+    mapped = []
+    for master, instance, body in re.findall(r"^\s*(\w+)\s+(\w+)\s*\((.*?)\);", text, re.M | re.S):
+        if master not in liberty:
+            continue
+        pins = dict(re.findall(r"\.(\w+)\s*\(\s*([\w\[\]]+)\s*\)", body))
+        mapped.append((master, pins))
+    counter = 0
+    internal = {}
+    cells_now = {cell: value for cell, value in new_cells.items() if cell not in chosen}
+    nets_now = {net: value for net, value in new_nets.items() if net not in driven}
+    unit = args.remap_units[0] + "/" if len(args.remap_units) == 1 else ""
+    for master, pins in mapped:
+        counter += 1
+        cell = f"{unit}{args.prefix}map_{counter}"
+        connections = {}
+        for pin, name in pins.items():
+            if name in net_of:
+                net = net_of[name]
+            else:
+                net = internal.setdefault(name, f"{unit}{args.prefix}map_net_{len(internal) + 1}")
+            connections[pin] = net
+            if pin_direction(liberty, master, pin) == "output":
+                nets_now[net] = (cell, pin)
+        cells_now[cell] = (master, connections, None)
+    missing = [net for net in outputs if net not in nets_now]
+    if missing:
+        raise SystemExit(f"eco_patch: the mapped network drives no {missing[:5]}")
+
+    # Prove the mapped outputs equal to the cells they replace
+    def design_of(cells_new):
+        cells = {name: (master, dict(pins)) for name, (master, pins) in layout.cells.items()}
+        for instance, pin, old, target in moves:
+            cells[instance][1][pin] = target
+        for cell, (master, connections, _) in cells_new.items():
+            cells[cell] = (master, dict(connections))
+        design = Design(None, liberty, source_of, parsed=(layout.ports, cells))
+        design.simulate(words)
+        return design
+    before = design_of(new_cells)
+    after = design_of(cells_now)
+    wrong = [net for net in outputs if after.net_hash(net) != before.net_hash(net)]
+    if wrong:
+        raise SystemExit(f"eco_patch: the mapped network differs on the patterns at {wrong[:5]}")
+    equal = prove_endpoints(after, before, [(net, net) for net in outputs], os.path.join(work, "proof"), args.abc)
+    if not all(equal):
+        raise SystemExit(f"eco_patch: ABC did not prove {equal.count(False)} mapped outputs equal to the cells they "
+                         f"replace")
+    print(f"eco_patch: {len(chosen)} new cells of {', '.join(args.remap_units)} mapped again for delay into "
+          f"{len(mapped)} ({'; '.join(f'{g} gates, {d} ps' for g, d in timing[-1:])} in ABC's own estimate), "
+          f"{len(outputs)} outputs proved equal", flush=True)
+    return cells_now, nets_now
+
+
 def family(master):
     match = re.match(r"([A-Z0-9]+?)x(p?\d+)", master)
     return match.group(1) if match else master
@@ -369,6 +869,12 @@ def main():
                         help="threshold voltage of the new cells, as the suffix of their masters' names")
     parser.add_argument("--buffer-loads", type=int, default=4,
                         help="new loads on a layout net from which they get a buffer of their own")
+    parser.add_argument("--arrivals", help="latest arrival of each net of the layout at the slow corner, in ps")
+    parser.add_argument("--late-ps", type=float, default=750.0,
+                        help="estimated arrival from which a new cone is rebuilt from the layout's own cone")
+    parser.add_argument("--level-ps", type=float, default=40.0, help="delay estimate of one new cell")
+    parser.add_argument("--remap-units", nargs="*", default=[], help="units whose new cells ABC maps again for delay")
+    parser.add_argument("--remap-dont-use", nargs="*", default=[], help="patterns of cells that the new map leaves out")
     parser.add_argument("--inserted-ports", nargs="*", default=[],
                         help="output ports that the layout rewires, such as the scan outputs, left out of the check")
     args = parser.parse_args()
@@ -531,7 +1037,7 @@ def main():
                 raise SystemExit(f"eco_patch: the changed endpoint {instance} {pin} would keep its net {old}")
             if old != target:
                 moves.append((instance, pin, old, target))
-        return new_cells, new_nets, reused, moves, pending
+        return new_cells, new_nets, reused, moves, pending, built
 
     def settle(endpoints, rewires, tag):
         for attempt in range(1, 21):
@@ -550,7 +1056,7 @@ def main():
                   flush=True)
         raise SystemExit("eco_patch: the reused nets were still not all proved after 20 passes")
 
-    new_cells, new_nets, reused, moves, pending = settle(changed, [], "reuse")
+    new_cells, new_nets, reused, moves, pending, built = settle(changed, [], "reuse")
     copied = set()
     for master, connections, source in new_cells.values():
         if source is not None:
@@ -629,7 +1135,23 @@ def main():
               f"{len(unit_points)} changed endpoints", flush=True)
         rewires += unit_rewires
         kept_endpoints = trial_endpoints
-        new_cells, new_nets, reused, moves, pending = trial
+        new_cells, new_nets, reused, moves, pending, built = trial
+
+    # Rebuild the late new cones from the layout's own. The copied cone of a changed signal follows the
+    # patched netlist, which was timed without the layout's late arrivals, so it can put new cells behind
+    # a late select. Where the old cone of the same signal becomes the new one by taking a new net in
+    # place of one of its own earlier nets, the old cells from there on are copied with that input
+    # changed, so the late inputs keep the path that the signed-off layout gave them.
+    if args.arrivals:
+        new_cells, new_nets, moves = rectify(args, liberty, layout, patched, base.source_of, new_cells, new_nets,
+                                             moves, built, reused)
+    else:
+        print("eco_patch: no arrival times given, so no cone is rebuilt from the layout's", flush=True)
+
+    # Map the new cells of the units whose cones stay deep once more, for delay alone. The patched
+    # netlist's cones were mapped with the rest of their unit, where these paths were not the slowest.
+    if args.remap_units:
+        new_cells, new_nets = remap(args, liberty, layout, base.source_of, new_cells, new_nets, moves)
 
     # Give each net of the layout that gains several new loads a buffer of its own for them, so that
     # its old loads keep the delay that the signed-off layout gave them
@@ -748,6 +1270,10 @@ def main():
         for cell, (master, connections, source) in new_cells.items():
             for pin, net in sorted(connections.items()):
                 out.write(f"eco_connect {tcl_name(cell)} {pin} {tcl_name(net)}\n")
+        out.write("\n# copies of layout cells, placed first where their originals stand\n")
+        for cell, (master, connections, source) in new_cells.items():
+            if isinstance(source, tuple):
+                out.write(f"eco_near {tcl_name(cell)} {tcl_name(source[1])}\n")
         out.write("\n# endpoints moved to their new cones\n")
         for instance, pin, old, target in moves:
             out.write(f"eco_connect {tcl_name(instance)} {pin} {tcl_name(target)}\n")
