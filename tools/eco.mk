@@ -28,18 +28,37 @@ $(ECO_SYNTH_NETLIST): $(DESIGN_DIR)/stamps/eco-synth.inputs
 eco-synth: eco-src
 	$(MAKE) --no-print-directory $(ECO_SYNTH_NETLIST)
 
+# Arrival times of the base's final layout at the slow corner, from laypnr on its database and SPEF
+ECO_ARRIVALS_DIR := $(ECO_DIR)/arrivals
+ECO_ARRIVALS := $(ECO_ARRIVALS_DIR)/arrivals.tsv
+ECO_ARRIVALS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco_arrivals
+$(eval $(call content_stamp,eco-arrivals,$(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).sdc $(FINAL_DIR)/$(DESIGN).spef \
+  flow/eco_arrivals.tcl,$(NUM_CORES)))
+
+$(ECO_ARRIVALS): $(DESIGN_DIR)/stamps/eco-arrivals.inputs
+	@mkdir -p $(@D) $(ECO_ARRIVALS_RESULTS)
+	ln -sf $(abspath $(FINAL_DIR)/$(DESIGN).odb) $(ECO_ARRIVALS_RESULTS)/eco_base.odb
+	ln -sf $(abspath $(FINAL_DIR)/$(DESIGN).sdc) $(ECO_ARRIVALS_RESULTS)/eco_base.sdc
+	ECO_BASE_SPEF=$(abspath $(FINAL_DIR)/$(DESIGN).spef) ECO_ARRIVALS=$(abspath $@.new) \
+	  $(subst flow/config.mk,flow/eco_config.mk,$(ORFS)) FLOW_VARIANT=eco_arrivals RUN_SCRIPT=$(abspath flow/eco_arrivals.tcl) \
+	  run > $(@D)/flow.log 2>&1 || { tail -20 $(@D)/flow.log; exit 1; }
+	grep '^eco:' $(@D)/flow.log
+	mv $@.new $@
+
 # The patch: changed endpoints found by simulation and ABC, their new cones, and the cells they free
 ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_UNITS ?= u_dequant u_coef_tile u_transpose
 ECO_LIBS := $(SYNTH_LIBS)
-$(eval $(call content_stamp,eco-patch,$(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).v scripts/eco_patch.py,$(ECO_UNITS)))
+ECO_REMAP_UNITS ?= u_dequant
+$(eval $(call content_stamp,eco-patch,$(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).v $(ECO_ARRIVALS) \
+  scripts/eco_patch.py,$(ECO_UNITS) $(ECO_REMAP_UNITS) $(SYNTH_DONT_USE)))
 
 $(ECO_PATCH_DIR)/patch.tcl: $(DESIGN_DIR)/stamps/eco-patch.inputs
 	@mkdir -p $(@D)
 	python3 scripts/eco_patch.py --base $(SYNTH_NETLIST) --base-registers $(SYNTH_DIR)/$(DESIGN).registers.tsv \
 	  --patched $(ECO_SYNTH_NETLIST) --patched-registers $(ECO_SYNTH_DIR)/$(DESIGN).registers.tsv \
 	  --layout $(FINAL_DIR)/$(DESIGN).v --lib $(ECO_LIBS) --units $(ECO_UNITS) --inserted-ports scan_out --work $(@D)/abc \
-	  --tcl $@.new --report $(@D)/patch.rpt > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
+	  --arrivals $(ECO_ARRIVALS) --remap-units $(ECO_REMAP_UNITS) --remap-dont-use $(foreach pattern,$(SYNTH_DONT_USE),'$(pattern)') --tcl $@.new --report $(@D)/patch.rpt > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
 	cat $(@D)/patch.log
 	mv $@.new $@
 
