@@ -190,12 +190,16 @@ eco-coverage: eco-src
 ECO_VIEWS_BUILD := $(BUILD)/eco-views
 ECO_VIEWS_DESIGN := $(ECO_VIEWS_BUILD)/$(DESIGN)
 
+# The copied stages are taken as made, or the views' sub-make would build them again from the base's RTL
+ECO_VIEWS_KEPT := $(foreach file,$(addprefix final/$(DESIGN).,odb def v sdc spef gds) \
+  $(addprefix repair/$(DESIGN).,odb sdc) place/scan_chains.txt,-o $(abspath $(ECO_VIEWS_DESIGN))/$(file))
+
 eco-views: eco-final
 	@mkdir -p $(ECO_VIEWS_DESIGN)/final $(ECO_VIEWS_DESIGN)/repair $(ECO_VIEWS_DESIGN)/place
 	rsync -c $(addprefix $(ECO_FINAL_DIR)/$(DESIGN).,odb def v sdc spef gds) $(ECO_VIEWS_DESIGN)/final/
 	rsync -c $(addprefix $(ECO_FINAL_DIR)/$(DESIGN).,odb sdc) $(ECO_VIEWS_DESIGN)/repair/
 	rsync -c $(PLACE_DIR)/scan_chains.txt $(ECO_VIEWS_DESIGN)/place/
-	$(MAKE) --no-print-directory BUILD=$(ECO_VIEWS_BUILD) views
+	$(MAKE) --no-print-directory BUILD=$(ECO_VIEWS_BUILD) $(ECO_VIEWS_KEPT) views
 	$(MAKE) --no-print-directory BUILD=$(ECO_VIEWS_BUILD) views-check
 
 eco-own-checks: eco-views
