@@ -8,7 +8,7 @@ The ports and registers are specified in the *Azuma-IQIT interface*, and the des
 Transform skip
 --------------
 
-Release 1.3, once it is signed off, adds transform skip (TS) as a functional ECO on the routed layout of release 1.2.
+Release 1.3 adds transform skip (TS) as a functional ECO on the routed layout of release 1.2 (run r27).
 Nothing changes at the pins: the ports, their places, the outline, the clock tree and the scan chains are those of 1.2.
 You send a TS TU with ``TR_H`` and ``TR_V`` both at 3, a code that release 1.2 leaves undefined (*Azuma-IQIT interface*, *TU descriptor*).
 Its levels arrive in the same order and beats as those of any other TU of its size, and its residuals leave in the same order and framing.

@@ -6,9 +6,9 @@ Runs r01 to r09 were made in a working history that was not kept: the commit nam
 Run r10 repeats the full flow at a commit of this repository.
 Runs r17 and r18, whole runs on the release's layout at earlier commits, are recorded in the record of run r19 (``r19-release.rst``).
 Run r20, release 1.0 built again after the machine was reset, to read finding D11 on its placement, is recorded in the record of run r21 (``r21-release.rst``).
-Run r25, the ECO layouts of transform skip on release 1.2, is recorded in ``r25-eco.rst`` with all its trials; its last row below is the last ECO.
+Run r25, the ECO layouts of transform skip on release 1.2, is recorded in ``r25-eco.rst`` with all its trials, and run r26, which closed the ECO's setup miss, in ``r26-eco.rst``; the rows below are their last ECOs.
 Run r22, the trial placements for release 1.2, and run r23, a first build of the release commit whose sign-off run failed while the disk was full, are recorded in the record of run r24 (``r24-release.rst``).
-``signoff.csv`` is written by the sign-off command's ``--record`` in a whole run that passes (now run r24; r21 wrote the same figures as r19), and later whole runs are compared with it.
+``signoff.csv`` is written by the sign-off command's ``--record`` in a whole run that passes (now run r27, for both configurations, with r24's figures for ``iqit``; r21 wrote the same figures as r19), and later whole runs are compared with it.
 Figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, with ideal clocks before the clock tree.
 
 .. list-table::
@@ -230,3 +230,21 @@ Figures are at the slow corner (SS) for setup and the fast corner (FF) for hold,
      - 0
      - 0
      - not measured (477 cells added and 146 removed by the ECO)
+   * - r26
+     - ``0b0ba79``
+     - ECO on r24's routed database, rebuilt from the layout's cones, proved; sign-off run on the working build stopped before mutants and drc
+     - +8.8 (sign-off)
+     - 0
+     - +8.6 (sign-off, ``func`` at FF)
+     - 0
+     - 0
+     - not measured (391 cells added, 135 removed and 16 swapped in place by the ECO)
+   * - r27
+     - ``c9dac4e``
+     - release 1.3: ``make signoff`` in a clone from an empty build, resumed once after a fix; SIGNOFF PASS for both configurations
+     - +17.6 (1.2), +8.8 (1.3)
+     - 0
+     - +8.6 (sign-off, both)
+     - 0
+     - 0 judged markers
+     - 63.0%
