@@ -65,7 +65,8 @@
       "+test=axi_reset",
       "+test=idle",
       "+test=registers",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=ts"
     ]
   },
   "spec": "doc/spec.rst",

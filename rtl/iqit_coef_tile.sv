@@ -141,9 +141,14 @@ module iqit_coef_tile
     return clean;
   endfunction
 
-  function automatic logic [2:0] coded_log2(input logic [2:0] log2n, input logic [1:0] kind);
+  // A transform field of 3 skips the transform only on a TU of at most 32x32.
+  function automatic logic skip_size(input tu_info_t info);
+    return (info.log2w <= 3'd5) && (info.log2h <= 3'd5);
+  endfunction
+
+  function automatic logic [2:0] coded_log2(input logic [2:0] log2n, input logic [1:0] kind, input logic skip);
     logic [2:0] limit;
-    limit = (kind == TR_DCT2) ? 3'd5 : 3'd4;
+    limit = (kind == TR_DCT2 || (kind == TR_SKIP && skip)) ? 3'd5 : 3'd4;
     return (log2n > limit) ? limit : log2n;
   endfunction
 
@@ -313,12 +318,17 @@ module iqit_coef_tile
 
   // TU settings of an arriving TU
   assign fill_info = clean_info(in_info);
-  assign fill_log2wc = coded_log2(fill_info.log2w, fill_info.trh);
-  assign fill_log2hc = coded_log2(fill_info.log2h, fill_info.trv);
+  assign fill_log2wc = coded_log2(fill_info.log2w, fill_info.trh, skip_size(fill_info));
+  assign fill_log2hc = coded_log2(fill_info.log2h, fill_info.trv, skip_size(fill_info));
 
-  // pass 1 is vertical and ends the transform where the TU is one sample wide
+  // Pass 1 is vertical and ends the transform where the TU is one sample wide. A column with
+  // transform skip up to 32 samples goes through as one-point vectors, which keep their input.
   always_comb begin
-    fill_cfg.log2n = fill_info.log2h;
+    if (fill_info.trv == TR_SKIP && skip_size(fill_info)) begin
+      fill_cfg.log2n = 3'd0;
+    end else begin
+      fill_cfg.log2n = fill_info.log2h;
+    end
     fill_cfg.kind = pass_kind(fill_info.log2h, fill_info.trv);
     fill_cfg.final_shift = (fill_info.log2w == 3'd0);
     fill_cfg.shift = fill_cfg.final_shift ? 4'(4'd12 - {1'b0, fill_info.bd_minus8}) : 4'd7;
@@ -670,8 +680,8 @@ module iqit_coef_tile
     read_request.bank = read_bank;
     read_request.macro = read_macro;
     read_request.lane = read_x[3:2];
-    read_request.first = (read_k == 5'd0);
-    read_request.last = (read_k == read_last_k);
+    read_request.first = (read_k == 5'd0) || (bank_cfg[read_bank].log2n == 3'd0);
+    read_request.last = (read_k == read_last_k) || (bank_cfg[read_bank].log2n == 3'd0);
     read_request.cfg = bank_cfg[read_bank];
     read_request.tag = bank_info[read_bank].tag;
   end
@@ -709,8 +719,10 @@ module iqit_coef_tile
     lfnst_first_entry.last = 1'b0;
     lfnst_first_entry.info = lfnst_fields(bank_info[lfnst_push_bank]);
     read_forward_entry.coef = lfnst_out_coef;
-    read_forward_entry.first = read_request.first;
-    read_forward_entry.last = read_request.last;
+    // The feed forwards only LFNST outputs, which never belong to a transform skip TU, so a forwarded
+    // entry keeps the marks of a column, without the one-point marks of the macro reads.
+    read_forward_entry.first = (read_k == 5'd0);
+    read_forward_entry.last = (read_k == read_last_k);
     read_forward_entry.cfg = read_request.cfg;
     read_forward_entry.tag = read_request.tag;
     read_arrival.coef = read_word_data[16 * read_stage[2].lane +: 16];

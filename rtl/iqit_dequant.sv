@@ -75,16 +75,19 @@ module iqit_dequant
     logic [2:0] log2hc;
     logic [3:0] log2area;
     logic [3:0] cg_log2area;
+    logic skip_size;
     shape.log2w = desc[D_LOG2W +: 3];
     shape.log2h = desc[D_LOG2H +: 3];
+    // A transform field of 3 skips the transform only on a TU of at most 32x32.
+    skip_size = (shape.log2w <= 3'd5) && (shape.log2h <= 3'd5);
     log2wc = shape.log2w;
-    if (desc[D_TRH +: 2] == TR_DCT2) begin
+    if (desc[D_TRH +: 2] == TR_DCT2 || (desc[D_TRH +: 2] == TR_SKIP && skip_size)) begin
       if (log2wc > 3'd5) log2wc = 3'd5;
     end else begin
       if (log2wc > 3'd4) log2wc = 3'd4;
     end
     log2hc = shape.log2h;
-    if (desc[D_TRV +: 2] == TR_DCT2) begin
+    if (desc[D_TRV +: 2] == TR_DCT2 || (desc[D_TRV +: 2] == TR_SKIP && skip_size)) begin
       if (log2hc > 3'd5) log2hc = 3'd5;
     end else begin
       if (log2hc > 3'd4) log2hc = 3'd4;
@@ -376,8 +379,12 @@ module iqit_dequant
 
   // normalising shift
   logic [3:0] in_log2_sum;
+  logic in_skip;
 
   assign in_log2_sum = {1'b0, in_shape.log2w} + {1'b0, in_shape.log2h};
+
+  // Transform skip scales with a fixed shift of 10 and without dependent quantization.
+  assign in_skip = (in_desc[D_TRH +: 2] == TR_SKIP) && (in_desc[D_TRV +: 2] == TR_SKIP);
 
   // stage 1 registers
   always_ff @(posedge clk) begin
@@ -402,13 +409,17 @@ module iqit_dequant
   always_ff @(posedge clk) begin
     if (accept && accept_first) begin
       tu_shape <= in_shape;
-      tu_dep_quant <= in_desc[D_DQ];
+      tu_dep_quant <= in_desc[D_DQ] && !in_skip;
       tu_list <= in_desc[D_SLIST +: 5];
       tu_dc <= (in_shape.log2w >= 3'd4) || (in_shape.log2h >= 3'd4);
       tu_info <= desc_to_info(in_desc);
       tu_qp <= in_desc[D_QP +: 7];
-      tu_shift <= 6'd3 + {3'd0, in_desc[D_BDM8 +: 3]} + {5'd0, in_log2_sum[0]}
-                  + {3'd0, in_log2_sum[3:1]} + {5'd0, in_desc[D_DQ]};
+      if (in_skip) begin
+        tu_shift <= 6'd10;
+      end else begin
+        tu_shift <= 6'd3 + {3'd0, in_desc[D_BDM8 +: 3]} + {5'd0, in_log2_sum[0]}
+                    + {3'd0, in_log2_sum[3:1]} + {5'd0, in_desc[D_DQ]};
+      end
     end
   end
 
@@ -504,6 +515,11 @@ module iqit_dequant
   // QP split into levelScale and a power of two
   logic [7:0] qp_total;
   logic [2:0] qp_rem6;
+  logic tu_rect;
+
+  // A transform skip TU takes levelScale from the square row.
+  assign tu_rect = (tu_shape.log2w[0] ^ tu_shape.log2h[0])
+                   && !(tu_info.trh == TR_SKIP && tu_info.trv == TR_SKIP);
 
   assign qp_total = {1'b0, tu_qp} + {7'd0, tu_dep_quant};
   assign qp_rem6 = 3'(qp_total % 8'd6);
@@ -528,7 +544,7 @@ module iqit_dequant
       st2_log2w <= tu_shape.log2w;
       st2_log2h <= tu_shape.log2h;
       st2_dc <= tu_dc;
-      st2_scale <= level_scale(tu_shape.log2w[0] ^ tu_shape.log2h[0], qp_rem6);
+      st2_scale <= level_scale(tu_rect, qp_rem6);
       st2_per6 <= 5'(qp_total / 8'd6);
       st2_shift <= tu_shift;
       for (int lane = 0; lane < 4; lane++) begin

@@ -21,6 +21,7 @@ package iqit_pkg;
   localparam logic [1:0] TR_DCT2 = 2'd0;
   localparam logic [1:0] TR_DST7 = 2'd1;
   localparam logic [1:0] TR_DCT8 = 2'd2;
+  localparam logic [1:0] TR_SKIP = 2'd3;
 
   // TU information that travels with the data through the passes
   typedef struct packed {

@@ -83,6 +83,7 @@ module iqit_transpose
   logic        tu_open;
   slot_t       new_slot;
   logic [2:0]  new_log2wc;
+  logic        new_skip;
   logic        new_double;
   logic [3:0]  new_log2area;
   logic [1:0]  write_base;
@@ -129,8 +130,10 @@ module iqit_transpose
   logic [63:0] captured;
 
   // A TU takes Wc * H samples, two quarters above 1,024.
-  assign new_log2wc = (in_tag.log2w > ((in_tag.trh == TR_DCT2) ? 3'd5 : 3'd4))
-                      ? ((in_tag.trh == TR_DCT2) ? 3'd5 : 3'd4) : in_tag.log2w;
+  // A transform field of 3 skips the transform only on a TU of at most 32x32.
+  assign new_skip = (in_tag.trh == TR_SKIP) && (in_tag.log2w <= 3'd5) && (in_tag.log2h <= 3'd5);
+  assign new_log2wc = (in_tag.log2w > ((in_tag.trh == TR_DCT2 || new_skip) ? 3'd5 : 3'd4))
+                      ? ((in_tag.trh == TR_DCT2 || new_skip) ? 3'd5 : 3'd4) : in_tag.log2w;
   assign new_log2area = {1'b0, new_log2wc} + {1'b0, in_tag.log2h};
   assign new_double = (new_log2area > 4'd10);
 
@@ -139,7 +142,12 @@ module iqit_transpose
     new_slot.tag.log2h = in_tag.log2h;
     new_slot.tag.cidx = in_tag.cidx;
     new_slot.tag.intra = in_tag.intra;
-    new_slot.cfg.log2n = in_tag.log2w;
+    // A row with transform skip up to 32 samples goes through as one-point vectors.
+    if (new_skip) begin
+      new_slot.cfg.log2n = 3'd0;
+    end else begin
+      new_slot.cfg.log2n = in_tag.log2w;
+    end
     new_slot.cfg.kind = pass_kind(in_tag.log2w, in_tag.trh);
     new_slot.cfg.final_shift = 1'b1;
     new_slot.cfg.shift = 4'(4'd12 - {1'b0, in_tag.bd_minus8});
@@ -316,8 +324,8 @@ module iqit_transpose
   always_comb begin
     request.macro = read_macro;
     request.lane = read_p[3:2];
-    request.first = (read_k == 5'd0);
-    request.last = (read_k == read_last_k);
+    request.first = (read_k == 5'd0) || (head.cfg.log2n == 3'd0);
+    request.last = (read_k == read_last_k) || (head.cfg.log2n == 3'd0);
     request.cfg = head.cfg;
     request.tag = head.tag;
   end
