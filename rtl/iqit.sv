@@ -106,6 +106,7 @@ module iqit
   logic [1:0]            tbl_sel;
   logic [TBL_ADDR_W-1:0] tbl_addr;
   logic [TBL_DATA_W-1:0] tbl_wdata;
+  logic [2:0]            tbl_lane;
   logic                  dequant_tbl_req;
   logic                  dequant_tbl_ack;
   logic [TBL_DATA_W-1:0] dequant_tbl_rdata;
@@ -114,10 +115,10 @@ module iqit
   logic [127:0]          lfnst_tbl_rdata;
   logic                  pass1_tbl_req;
   logic                  pass1_tbl_ack;
-  logic [TBL_DATA_W-1:0] pass1_tbl_rdata;
+  logic [31:0]           pass1_tbl_rdata;
   logic                  pass2_tbl_req;
   logic                  pass2_tbl_ack;
-  logic [TBL_DATA_W-1:0] pass2_tbl_rdata;
+  logic [31:0]           pass2_tbl_rdata;
   logic                  dequant_table_pending;
   logic                  lfnst_table_pending;
   logic                  pass1_table_pending;
@@ -357,6 +358,7 @@ module iqit
     .tbl_sel              (tbl_sel),
     .tbl_addr             (tbl_addr),
     .tbl_wdata            (tbl_wdata),
+    .tbl_lane             (tbl_lane),
     .dequant_tbl_req      (dequant_tbl_req),
     .dequant_tbl_ack      (dequant_tbl_ack),
     .dequant_tbl_rdata    (dequant_tbl_rdata),
@@ -507,6 +509,7 @@ module iqit
     .tbl_sel   (tbl_sel),
     .tbl_addr  (tbl_addr),
     .tbl_wdata (tbl_wdata),
+    .tbl_lane  (tbl_lane),
     .tbl_ack   (pass1_tbl_ack),
     .tbl_rdata (pass1_tbl_rdata)
   );
@@ -551,6 +554,7 @@ module iqit
     .tbl_sel   (tbl_sel),
     .tbl_addr  (tbl_addr),
     .tbl_wdata (tbl_wdata),
+    .tbl_lane  (tbl_lane),
     .tbl_ack   (pass2_tbl_ack),
     .tbl_rdata (pass2_tbl_rdata)
   );

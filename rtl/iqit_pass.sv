@@ -26,8 +26,9 @@ module iqit_pass
   input  logic [1:0]       tbl_sel,
   input  logic [7:0]       tbl_addr,
   input  logic [255:0]     tbl_wdata,
+  input  logic [2:0]       tbl_lane,
   output logic             tbl_ack,
-  output logic [255:0]     tbl_rdata,
+  output logic [31:0]      tbl_rdata,
 
   output logic             busy
 );
@@ -153,7 +154,7 @@ module iqit_pass
     return term;
   endfunction
 
-  // pipeline stall, registered a cycle ahead
+  // pipeline stall, registered a cycle ahead, and two cycles for each table access
 
   logic stall;
   logic advance;
@@ -162,22 +163,33 @@ module iqit_pass
   assign advance = !stall;
 
   // table requests
+  // A table access never waits for the pipeline. It stalls the pass for two cycles: in the first it
+  // takes the macro's port, and in the second the port reads again the word of a matrix read that
+  // waits in the fetch stage, whose macro output the access has overwritten. The data of a table read
+  // go to a register of their own, so the word stage's capture registers are never touched.
 
-  logic       table_pending;
+  logic       table_take;
+  logic       table_access;
+  logic       table_capture;
+  logic       table_done;
   logic       table_write;
   logic [1:0] table_sel;
-  logic [2:0] table_hit;
   logic [5:0] table_address;
-  logic       table_take;
-  logic       side_take;
+  logic [2:0] table_lane;
+  logic       table_restore;
+  logic [31:0] table_word;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      table_pending <= 1'b0;
-    end else if (tbl_req) begin
-      table_pending <= 1'b1;
-    end else if (table_take || side_take) begin
-      table_pending <= 1'b0;
+      table_take <= 1'b0;
+      table_access <= 1'b0;
+      table_capture <= 1'b0;
+      table_done <= 1'b0;
+    end else begin
+      table_take <= tbl_req;
+      table_access <= table_take;
+      table_capture <= table_access;
+      table_done <= table_capture;
     end
   end
 
@@ -185,10 +197,8 @@ module iqit_pass
     if (tbl_req) begin
       table_write <= tbl_write;
       table_sel <= tbl_sel;
-      table_hit[0] <= tbl_sel == 2'd0;
-      table_hit[1] <= tbl_sel == 2'd1;
-      table_hit[2] <= tbl_sel == 2'd2;
       table_address <= tbl_addr[5:0];
+      table_lane <= tbl_lane;
     end
   end
 
@@ -197,7 +207,7 @@ module iqit_pass
   logic [15:0] small_row [4];
   logic        small_write;
 
-  assign small_write = (table_take || side_take) && table_write && (table_sel == 2'd0) && (table_address[3:0] == 4'd0);
+  assign small_write = table_take && table_write && (table_sel == 2'd0) && (table_address[3:0] == 4'd0);
 
   always_ff @(posedge clk) begin
     if (small_write) begin
@@ -208,8 +218,6 @@ module iqit_pass
   // issue stage, one input stepped over its lane groups
 
   logic              issue_valid;
-  logic              issue_table;
-  logic              issue_write;
   logic [1:0]        issue_ram;
   logic [15:0]       issue_coef;
   logic [STEP_W-1:0] issue_step;
@@ -251,12 +259,11 @@ module iqit_pass
   logic              shortcut;
 
   assign issue_free = !issue_valid || (issue_step == issue_step_last);
-  assign table_take = advance && issue_free && table_pending;
-  assign in_ready = !reset && advance && issue_free && !table_pending;
+  assign in_ready = !reset && advance && issue_free;
   assign accept = in_valid && in_ready;
 
   // Leave reset out of the macro enables, which clear in reset anyway, to keep it off their path.
-  assign offer = in_valid && issue_free && !table_pending;
+  assign offer = in_valid && issue_free;
 
   // Step the address a cycle ahead for every input after the first, so little logic follows the input ports.
   assign accept_fetch = in_first ? (in_cfg.log2n != 3'd0) : vector_fetch;
@@ -276,10 +283,8 @@ module iqit_pass
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_valid <= 1'b0;
-      issue_table <= 1'b0;
     end else if (advance) begin
       issue_valid <= (accept && !shortcut) || (issue_valid && !issue_free);
-      issue_table <= table_take;
     end
   end
 
@@ -317,15 +322,7 @@ module iqit_pass
         issue_end <= in_last;
         issue_fetch <= accept_fetch;
         issue_ram <= accept_ram;
-        issue_write <= 1'b0;
         issue_address <= accept_address;
-      end else if (table_take) begin
-        issue_step <= '0;
-        issue_step_last <= '0;
-        issue_fetch <= table_sel != 2'd3;
-        issue_ram <= table_sel;
-        issue_write <= table_write;
-        issue_address <= table_address;
       end else if (issue_valid) begin
         issue_step <= issue_step + STEP_W'(1);
       end
@@ -340,47 +337,48 @@ module iqit_pass
   logic [255:0] ram_data [3];
   logic         next_access;
   logic [1:0]   next_ram;
-  logic         next_write;
   logic [5:0]   next_address;
+  logic [5:0]   fetch_address;
 
-  // find the access of the slot in the issue stage next cycle
+  // find the read of the slot in the issue stage next cycle
   always_comb begin
     next_access = 1'b0;
     next_ram = issue_ram;
-    next_write = issue_write;
     next_address = issue_address;
     if (advance) begin
       if (offer) begin
         next_access = accept_fetch && !(accept_small && !issue_valid && !fetch_valid && !word_valid);
         next_ram = accept_ram;
-        next_write = 1'b0;
         next_address = accept_address;
-      end else if (table_take) begin
-        next_access = table_sel != 2'd3;
-        next_ram = table_sel;
-        next_write = table_write;
-        next_address = table_address;
       end
     end else begin
-      next_access = (issue_valid || issue_table) && issue_fetch && (issue_step == '0);
+      next_access = issue_valid && issue_fetch && (issue_step == '0);
     end
   end
 
-  // Keep a held slot's access for the cycle in which the stall ends, so that no read is issued under a
-  // stall. A table access may take the idle port in a stall cycle instead.
+  // Keep a held slot's read for the cycle in which the stall ends, so that no read is issued under a
+  // stall. The two stall cycles of a table access carry the access and the read of the waiting word.
   always_ff @(posedge clk) begin
     if (reset) begin
       ram_enable <= '0;
     end else begin
-      ram_enable[0] <= (next_access && (next_ram == 2'd0) && !stall_next) || (side_take && (table_sel == 2'd0));
-      ram_enable[1] <= (next_access && (next_ram == 2'd1) && !stall_next) || (side_take && (table_sel == 2'd1));
-      ram_enable[2] <= (next_access && (next_ram == 2'd2) && !stall_next) || (side_take && (table_sel == 2'd2));
+      for (int ram = 0; ram < 3; ram++) begin
+        ram_enable[ram] <= (next_access && (next_ram == 2'(ram)) && !stall_next)
+                        || (table_take && (table_sel == 2'(ram)))
+                        || (table_restore && (table_sel == 2'(ram)));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    ram_write <= side_take ? table_write : next_write;
-    ram_address <= side_take ? table_address : next_address;
+    ram_write <= table_take && table_write;
+    if (table_take) begin
+      ram_address <= table_address;
+    end else if (table_access) begin
+      ram_address <= fetch_address;
+    end else begin
+      ram_address <= next_address;
+    end
   end
 
   // Take the write data straight from the table loader's register, which holds it from request to ack.
@@ -413,7 +411,6 @@ module iqit_pass
 
   // fetch stage, macro read in flight
 
-  logic              fetch_table;
   logic [2:0]        fetch_load;
   logic [1:0]        fetch_ram;
   logic [15:0]       fetch_coef;
@@ -426,15 +423,13 @@ module iqit_pass
   logic [TAG_W-1:0]  fetch_tag;
   logic              issue_read;
 
-  assign issue_read = issue_fetch && !issue_write && (issue_step == '0) && (issue_valid || issue_table);
+  assign issue_read = issue_valid && issue_fetch && (issue_step == '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch_valid <= 1'b0;
-      fetch_table <= 1'b0;
     end else if (advance) begin
       fetch_valid <= issue_valid;
-      fetch_table <= issue_table;
     end
   end
 
@@ -444,6 +439,7 @@ module iqit_pass
       fetch_load[1] <= issue_read && (issue_ram == 2'd1);
       fetch_load[2] <= issue_read && (issue_ram == 2'd2);
       fetch_ram <= issue_ram;
+      fetch_address <= issue_address;
       fetch_coef <= issue_coef;
       fetch_step <= issue_step;
       fetch_bank <= issue_bank;
@@ -458,7 +454,6 @@ module iqit_pass
   // word stage, one capture register per macro
 
   logic [255:0]      word_data [3];
-  logic              word_table;
   logic [1:0]        word_ram;
   logic [15:0]       word_coef;
   logic [STEP_W-1:0] word_step;
@@ -469,54 +464,20 @@ module iqit_pass
   pass_cfg_t         word_cfg;
   logic [TAG_W-1:0]  word_tag;
 
-  // table accesses in stall cycles
-
-  logic       side_access;
-  logic       side_capture;
-  logic       side_ack;
-  logic       side_read;
-  logic [1:0] side_ram;
-  logic       side_clear;
-  logic       side_loading;
-
-  // Use a stall cycle only if no stalled slot still needs the chosen macro's output or capture register.
+  // read again a waiting word that the table access overwrote
   always_comb begin
     case (table_sel)
-      2'd0: side_loading = fetch_load[0];
-      2'd1: side_loading = fetch_load[1];
-      2'd2: side_loading = fetch_load[2];
-      default: side_loading = 1'b0;
+      2'd0: table_restore = table_access && fetch_load[0];
+      2'd1: table_restore = table_access && fetch_load[1];
+      2'd2: table_restore = table_access && fetch_load[2];
+      default: table_restore = 1'b0;
     endcase
-  end
-
-  assign side_clear = !side_loading
-                   && !(fetch_valid && (fetch_ram == table_sel))
-                   && !(word_valid && (word_ram == table_sel));
-  assign side_take = stall && stall_next && table_pending && (side_clear || table_sel == 2'd3);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      side_access <= 1'b0;
-      side_capture <= 1'b0;
-      side_ack <= 1'b0;
-    end else begin
-      side_access <= side_take;
-      side_capture <= side_access;
-      side_ack <= side_capture;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (side_take) begin
-      side_read <= !table_write;
-      side_ram <= table_sel;
-    end
   end
 
   // capture each macro on its own reads
   always_ff @(posedge clk) begin
     for (int ram = 0; ram < 3; ram++) begin
-      if ((advance && fetch_load[ram]) || (side_capture && side_read && (side_ram == 2'(ram)))) begin
+      if (advance && fetch_load[ram]) begin
         word_data[ram] <= ram_data[ram];
       end
     end
@@ -525,10 +486,8 @@ module iqit_pass
   always_ff @(posedge clk) begin
     if (reset) begin
       word_valid <= 1'b0;
-      word_table <= 1'b0;
     end else if (advance) begin
       word_valid <= fetch_valid;
-      word_table <= fetch_table;
     end
   end
 
@@ -546,12 +505,22 @@ module iqit_pass
     end
   end
 
-  // table read data, selected by the request held until the ack
-  assign tbl_ack = !reset && ((advance && word_table) || side_ack);
+  // capture the addressed lane of a table read
+  always_ff @(posedge clk) begin
+    if (table_capture) begin
+      table_word <= '0;
+      for (int ram = 0; ram < 3; ram++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          if (!table_write && (table_sel == 2'(ram)) && (table_lane == 3'(lane))) begin
+            table_word <= ram_data[ram][32 * lane +: 32];
+          end
+        end
+      end
+    end
+  end
 
-  assign tbl_rdata = ({256{table_hit[0]}} & word_data[0])
-                   | ({256{table_hit[1]}} & word_data[1])
-                   | ({256{table_hit[2]}} & word_data[2]);
+  assign tbl_ack = !reset && table_done;
+  assign tbl_rdata = table_word;
 
   // lane operands, from the word stage or from a shortcut input
 
@@ -1055,7 +1024,7 @@ module iqit_pass
       next_single = drain_issue ? drain_penultimate : drain_final;
     end
     next_free = !next_active || (next_single && (next_credit != '0));
-    stall_next = next_head && next_full && !next_free;
+    stall_next = (next_head && next_full && !next_free) || table_take || table_access;
   end
 
   always_ff @(posedge clk) begin
@@ -1159,8 +1128,8 @@ module iqit_pass
   assign out_tag = queue_tag[queue_read];
 
   // activity for the clock gate, table accesses included
-  assign busy = table_pending || side_access || side_capture || side_ack
-             || issue_valid || issue_table || fetch_valid || fetch_table || word_valid || word_table
+  assign busy = table_take || table_access || table_capture || table_done
+             || issue_valid || fetch_valid || word_valid
              || operand_valid || product_valid || accum_open || accum_full
              || drain_active || total_valid || out_valid;
 

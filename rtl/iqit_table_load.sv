@@ -25,6 +25,7 @@ module iqit_table_load (
   output logic [1:0]   tbl_sel,
   output logic [7:0]   tbl_addr,
   output logic [255:0] tbl_wdata,
+  output logic [2:0]   tbl_lane,
   output logic         dequant_tbl_req,
   input  logic         dequant_tbl_ack,
   input  logic [255:0] dequant_tbl_rdata,
@@ -33,10 +34,10 @@ module iqit_table_load (
   input  logic [127:0] lfnst_tbl_rdata,
   output logic         pass1_tbl_req,
   input  logic         pass1_tbl_ack,
-  input  logic [255:0] pass1_tbl_rdata,
+  input  logic [31:0]  pass1_tbl_rdata,
   output logic         pass2_tbl_req,
   input  logic         pass2_tbl_ack,
-  input  logic [255:0] pass2_tbl_rdata,
+  input  logic [31:0]  pass2_tbl_rdata,
 
   output logic         dequant_table_pending,
   output logic         lfnst_table_pending,
@@ -134,7 +135,7 @@ module iqit_table_load (
     end
   end
 
-  // read lane of the answering RAM
+  // read word of the answering RAM, where the unit returns a whole word
   always_comb begin
     read_word = '0;
     if (pending_q[0]) begin
@@ -143,22 +144,22 @@ module iqit_table_load (
     if (pending_q[1]) begin
       read_word = read_word | {lfnst_tbl_rdata, lfnst_tbl_rdata};
     end
-    if (pending_q[2]) begin
-      read_word = read_word | pass1_tbl_rdata;
-    end
-    if (pending_q[3]) begin
-      read_word = read_word | pass2_tbl_rdata;
-    end
   end
 
   // Pick the lane with constant part-selects; an LFNST word repeats in both halves, so its
-  // lane number needs no masking.
+  // lane number needs no masking. The passes return the addressed lane alone.
   always_comb begin
     read_lane = '0;
     for (int lane = 0; lane < 8; lane++) begin
       if (lane_q == 3'(lane)) begin
         read_lane = read_word[32*lane +: 32];
       end
+    end
+    if (pending_q[2]) begin
+      read_lane = read_lane | pass1_tbl_rdata;
+    end
+    if (pending_q[3]) begin
+      read_lane = read_lane | pass2_tbl_rdata;
     end
   end
 
@@ -232,6 +233,7 @@ module iqit_table_load (
   assign core_done = done_q;
   assign status_busy = tu_busy_q;
   assign status_framing = framing_q;
+  assign tbl_lane = lane_q;
   assign dequant_tbl_req = request_q[0];
   assign lfnst_tbl_req = request_q[1];
   assign pass1_tbl_req = request_q[2];
