@@ -105,16 +105,15 @@ module iqit_clk_rst #(
     core_meta <= ~core_source_n;
   end
 
-  // Hold the second filter flop for CORE_RESET_CYCLES cycles from its
-  // assertion, so that a pulse shorter than the reset stages still gives
-  // every unit a full reset. A long reset is released as before.
+  // Hold the second filter flop for CORE_RESET_CYCLES cycles after the
+  // first releases, so that a pulse shorter than the reset stages still
+  // gives every unit a full reset. The first filter flop clears the count,
+  // so the count is known after any reset, even from an unknown start.
   always_ff @(posedge clk) begin
-    if (core_stage) begin
-      if (core_age != CORE_AGE_W'(CORE_RESET_CYCLES - 1)) begin
-        core_age <= core_age + 1'b1;
-      end
-    end else begin
+    if (core_meta) begin
       core_age <= '0;
+    end else if (core_stage && (core_age != CORE_AGE_W'(CORE_RESET_CYCLES - 1))) begin
+      core_age <= core_age + 1'b1;
     end
   end
 
@@ -181,12 +180,10 @@ module iqit_clk_rst #(
 
   // stretch as in the core domain
   always_ff @(posedge clk_axi) begin
-    if (axi_stage) begin
-      if (axi_age != AXI_AGE_W'(AXI_RESET_CYCLES - 1)) begin
-        axi_age <= axi_age + 1'b1;
-      end
-    end else begin
+    if (axi_meta) begin
       axi_age <= '0;
+    end else if (axi_stage && (axi_age != AXI_AGE_W'(AXI_RESET_CYCLES - 1))) begin
+      axi_age <= axi_age + 1'b1;
     end
   end
 

@@ -27,8 +27,8 @@ module iqit_tb;
   localparam int CORE_RESET_ANSWER = 64;
 
   // Test mode bypasses the two flops of each reset synchronizer, so coef_ready rises two cycles
-  // sooner than the 8 that a functional core reset takes.
-  localparam int TEST_READY_CYCLES = 6;
+  // sooner than the 15 that a functional core reset takes.
+  localparam int TEST_READY_CYCLES = 13;
 
   // address kinds
   localparam int K_UNMAPPED = 0;
