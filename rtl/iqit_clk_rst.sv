@@ -3,7 +3,7 @@ module iqit_clk_rst #(
   parameter int RESET_COPIES = 4,
   parameter int WINDOW_TAIL = 2,
   parameter int CORE_RESET_CYCLES = 8,
-  parameter int AXI_RESET_CYCLES = 3
+  parameter int AXI_RESET_CYCLES = 2
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
