@@ -203,6 +203,7 @@ eco-views: eco-final
 	$(MAKE) --no-print-directory BUILD=$(ECO_VIEWS_BUILD) views-check
 
 eco-own-checks: eco-views
-	$(MAKE) --no-print-directory BUILD=$(ECO_VIEWS_BUILD) own-checks CHECK_STAGE=final CHECK_DESIGN=eco/design.json
+	$(MAKE) --no-print-directory BUILD=$(ECO_VIEWS_BUILD) own-checks CHECK_STAGE=final CHECK_DESIGN=eco/design.json \
+	  XCHECK_NETLIST=$(ECO_SYNTH_NETLIST)
 
 include tools/eco.mk

@@ -3,7 +3,6 @@
 
 module reset_xcheck_tb;
 
-  localparam int ASSERT_CYCLES = 32;
   localparam int SETTLE_CYCLES = 8;
   localparam int RUN_CYCLES = 256;
 
@@ -116,7 +115,17 @@ module reset_xcheck_tb;
   endtask
 
   initial begin : main
+    int assert_cycles;
     int failures;
+    string unknown_names;
+
+    // An SoC's netlist simulation may pulse both resets for a few cycles only.
+    if (!$value$plusargs("assert_cycles=%d", assert_cycles)) assert_cycles = 32;
+    if (assert_cycles < 1) begin
+      $error("assert_cycles must be at least 1");
+      $finish;
+    end
+
     for (int index = 0; index < OUTPUTS; index++) begin
       first_x[index] = -1;
       x_cycles[index] = 0;
@@ -130,10 +139,10 @@ module reset_xcheck_tb;
     // assert both resets
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
-    $display("[xcheck] both resets asserted for %0d cycles", ASSERT_CYCLES);
-    for (int cycle = 0; cycle < ASSERT_CYCLES; cycle++) begin
+    $display("[xcheck] both resets asserted for %0d cycles", assert_cycles);
+    for (int cycle = 0; cycle < assert_cycles; cycle++) begin
       @(negedge clk);
-      if (cycle >= SETTLE_CYCLES) sample(cycle - ASSERT_CYCLES);
+      if (cycle >= SETTLE_CYCLES) sample(cycle - assert_cycles);
     end
 
     // release and run idle
@@ -147,6 +156,7 @@ module reset_xcheck_tb;
 
     // report
     failures = 0;
+    unknown_names = "";
     for (int index = 0; index < OUTPUTS; index++) begin
       if (x_cycles[index] == 0 && release_x[index] != 0) begin
         $display("[xcheck] %-14s known, unknown only in the first %0d cycles of the release",
@@ -155,14 +165,15 @@ module reset_xcheck_tb;
         $display("[xcheck] %-14s known", names[index]);
       end else begin
         failures++;
+        unknown_names = {unknown_names, " ", names[index]};
         $display("[xcheck] %-14s unknown in %0d cycles, first at cycle %0d from the release", names[index],
                  x_cycles[index], first_x[index]);
       end
     end
     if (failures == 0) begin
-      $display("RESET XCHECK PASS");
+      $display("[xcheck] PASS");
     end else begin
-      $display("RESET XCHECK FAIL %0d of %0d outputs unknown", failures, OUTPUTS);
+      $display("[xcheck] FAIL %0d of %0d outputs unknown:%s", failures, OUTPUTS, unknown_names);
       $error("unknown control outputs after reset");
     end
     $finish;
