@@ -21,10 +21,10 @@ CHECK_DIR := $(DESIGN_DIR)/$(CHECK_STAGE)
 CHECK_OUT := $(DESIGN_DIR)/checks/$(CHECK_STAGE)
 CHECK_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),$(CHECK_DIR)/$(DESIGN).spef)
 
-.PHONY: own-checks scan-flush reset-xcheck cell-checks idle-power clock-check tree-checks-left-out
+.PHONY: own-checks scan-flush reset-xcheck reset-xcheck-netlist cell-checks idle-power clock-check tree-checks-left-out
 
 CHECK_BEFORE_TREE := $(filter floorplan place,$(CHECK_STAGE))
-own-checks: reset-xcheck scan-flush cell-checks $(if $(CHECK_BEFORE_TREE),tree-checks-left-out,idle-power clock-check)
+own-checks: reset-xcheck reset-xcheck-netlist scan-flush cell-checks $(if $(CHECK_BEFORE_TREE),tree-checks-left-out,idle-power clock-check)
 
 tree-checks-left-out:
 	@echo "clock-check: not run at the $(CHECK_STAGE) stage: there is no clock tree before the cts stage, so no insertion or skew to judge"
@@ -36,10 +36,19 @@ scan-flush:
 	  --chains $(PLACE_DIR)/scan_chains.txt \
 	  --work $(CHECK_OUT)/scan_flush --openroad $(OPENROAD) --simulator "$(POPPY) sim --threads $(CHECK_THREADS)"
 
-# Control outputs after both resets, four-state from an unknown start on the RTL
+# Control outputs after a long and a short reset of both domains, four-state from an unknown start,
+# on the RTL and on the synthesized netlist
 reset-xcheck:
 	python3 scripts/reset_xcheck.py --design $(CHECK_DESIGN) --work $(DESIGN_DIR)/checks/reset_xcheck \
 	  --simulator "$(POPPY) sim --seed 1"
+
+# The netlist takes the kit's cell models with their specify blocks off. An RTL if on an unknown
+# condition takes its else branch, which can hide a register that no reset reaches.
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+
+reset-xcheck-netlist: $(XCHECK_NETLIST)
+	python3 scripts/reset_xcheck.py --netlist $(XCHECK_NETLIST) --cells $(PLATFORM_DIR)/verilog/stdcell \
+	  --work $(DESIGN_DIR)/checks/reset_xcheck_netlist --simulator "$(POPPY) sim --seed 1 -nospecify"
 
 # SLVT share, hold-buffer area and utilization
 cell-checks:
