@@ -11,7 +11,6 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 .PHONY: all model bench mutants early ci-bench ci-coverage ci-mutants ci-flow ci-placed ci-routed ci-layout \
-  ci-eco ci-eco-layout ci-eco-bench ci-eco-coverage ci-eco-mutants \
   signoff bumps picture check-floorplan-mirrored check-floorplan-moved
 
 all: place
@@ -46,10 +45,9 @@ ci-coverage:
 ci-mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/ci-mutants -j 1
 
-# Judge the placed design while the tree and routing run, then prove and judge the routed one, and
-# run the ECO on it. The ECO's synthesis runs beside the base's layout.
+# Judge the placed design while the tree and routing run, then prove and judge the routed one
 ci-flow:
-	$(MAKE) --no-print-directory -j 3 ci-placed ci-routed ci-eco
+	$(MAKE) --no-print-directory -j 2 ci-placed ci-routed
 
 # The placed database is taken as made, so that this branch never rewrites the stage stamps that
 # the routing branch reads at the same time.
@@ -64,24 +62,6 @@ ci-routed: final
 
 ci-layout: final
 	$(SIGNOFF) run $(CONFIG) --only lock,routing,slack --out $(SIGNOFF_OUT)/ci-layout -j $(SIGNOFF_JOBS)
-
-# The ECO stage on the final database, its proofs, and its routing and slack
-ci-eco: eco-synth final
-	$(MAKE) --no-print-directory eco-final
-	$(MAKE) --no-print-directory -j 2 eco-equivalence ci-eco-layout
-
-ci-eco-layout: eco-final
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,routing,slack --out $(SIGNOFF_OUT)/ci-eco-layout -j $(SIGNOFF_JOBS)
-
-# The ECO's sources: its design checks and bench, its coverage and its mutants
-ci-eco-bench: eco-src
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-eco-bench -j 1
-
-ci-eco-coverage: eco-src
-	$(SIGNOFF) run $(ECO_CONFIG) --only coverage --out $(SIGNOFF_OUT)/ci-eco-coverage -j 1
-
-ci-eco-mutants: eco-src
-	$(SIGNOFF) run $(ECO_CONFIG) --only mutants --out $(SIGNOFF_OUT)/ci-eco-mutants -j 1
 
 # The floorplan check on a bad input: the placed design with the first transpose column mirrored the
 # wrong way must fail the check's item "macro pins face their users", and only that item
@@ -119,25 +99,18 @@ check-floorplan-moved: $(PLACE_DIR)/$(DESIGN).odb
 	  else echo "check-floorplan-moved: FAIL, the check did not fail the moved port register alone"; exit 1; fi
 
 # Sign-off of the whole block and the project's own checks
-signoff: final eco-final
+signoff: final
 	python3 scripts/bump_sources.py --def $(FINAL_DIR)/$(DESIGN).def --out $(FINAL_DIR)/$(DESIGN).bumps.toml
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
-	$(MAKE) --no-print-directory eco-views
-	$(MAKE) --no-print-directory eco-own-checks
-	$(MAKE) --no-print-directory eco-equivalence
-	@echo "signoff: the base and the ECO side by side, $(SIGNOFF_JOBS) jobs each"
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/iqit -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-iqit.log 2>&1 & base=$$!; \
-	  $(SIGNOFF) run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/iqit_ts -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-iqit_ts.log 2>&1; eco=$$?; \
-	  wait $$base; status=$$?; cat $(BUILD)/signoff-iqit.log $(BUILD)/signoff-iqit_ts.log; \
-	  [ $$status -eq 0 ] && [ $$eco -eq 0 ]
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/iqit -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Pictures of the final layout: its units, as the README shows them, and the routed view
 PICTURE_DEF ?= $(FINAL_DIR)/$(DESIGN).def
 PICTURE_DIR ?= $(FINAL_DIR)
-# pattern of instance names that the units picture marks, such as /eco_ for the ECO's cells
+# pattern of instance names that the units picture marks
 PICTURE_MARK ?=
 
 picture:
@@ -153,57 +126,3 @@ picture:
 # Bump feed points of the IR check, from the final layout's M9 straps
 bumps: final
 	python3 scripts/bump_sources.py --def $(FINAL_DIR)/$(DESIGN).def --out signoff/iqit.bumps.toml
-
-# Transform skip ECO: the patched copy of the frozen RTL and testbench
-# The frozen sources in rtl/ and tb/ stay as release 1.2 built them. The patches are applied to a copy,
-# and a file of the copy is rewritten only when its content changes, so that later stages keep their dates.
-ECO_SRC := $(BUILD)/eco/src
-ECO_CONFIG := signoff/iqit_ts.toml
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-
-.PHONY: eco-src eco-src-copy eco-bench eco-mutants eco-coverage eco-views eco-own-checks
-
-# Several checks start side by side in CI, each from eco-src, so the copy is made under a lock.
-eco-src:
-	@mkdir -p $(dir $(ECO_SRC))
-	@flock $(ECO_SRC).lock $(MAKE) --no-print-directory eco-src-copy
-
-eco-src-copy:
-	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_SRC)
-	@cp -r rtl tb $(ECO_SRC).new/
-	@for patch_file in $(ECO_PATCHES); do \
-	  patch -p1 -s -d $(ECO_SRC).new < $$patch_file || { echo "eco-src: $$patch_file does not apply"; exit 1; }; done
-	@rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/ && rm -rf $(ECO_SRC).new
-	@echo "eco-src: $(ECO_PATCHES) applied to a copy of rtl/ and tb/ in $(ECO_SRC)"
-
-eco-bench: eco-src
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco-bench -j $(SIGNOFF_JOBS)
-
-eco-mutants: eco-src
-	$(SIGNOFF) run $(ECO_CONFIG) --only mutants --out $(SIGNOFF_OUT)/eco-mutants -j $(SIGNOFF_JOBS)
-
-eco-coverage: eco-src
-	$(SIGNOFF) run $(ECO_CONFIG) --only coverage --out $(SIGNOFF_OUT)/eco-coverage -j $(SIGNOFF_JOBS)
-# The ECO's hand-off views, their check and the own checks, in a build folder of their own that
-# holds the ECO's final layout where the base's stages would stand. The clock report reads it as the
-# repaired stage, and the scan flush reads the base's chains, which the ECO leaves as they are.
-ECO_VIEWS_BUILD := $(BUILD)/eco-views
-ECO_VIEWS_DESIGN := $(ECO_VIEWS_BUILD)/$(DESIGN)
-
-# The copied stages are taken as made, or the views' sub-make would build them again from the base's RTL
-ECO_VIEWS_KEPT := $(foreach file,$(addprefix final/$(DESIGN).,odb def v sdc spef gds) \
-  $(addprefix repair/$(DESIGN).,odb sdc) place/scan_chains.txt,-o $(abspath $(ECO_VIEWS_DESIGN))/$(file))
-
-eco-views: eco-final
-	@mkdir -p $(ECO_VIEWS_DESIGN)/final $(ECO_VIEWS_DESIGN)/repair $(ECO_VIEWS_DESIGN)/place
-	rsync -c $(addprefix $(ECO_FINAL_DIR)/$(DESIGN).,odb def v sdc spef gds) $(ECO_VIEWS_DESIGN)/final/
-	rsync -c $(addprefix $(ECO_FINAL_DIR)/$(DESIGN).,odb sdc) $(ECO_VIEWS_DESIGN)/repair/
-	rsync -c $(PLACE_DIR)/scan_chains.txt $(ECO_VIEWS_DESIGN)/place/
-	$(MAKE) --no-print-directory BUILD=$(ECO_VIEWS_BUILD) $(ECO_VIEWS_KEPT) views
-	$(MAKE) --no-print-directory BUILD=$(ECO_VIEWS_BUILD) views-check
-
-eco-own-checks: eco-views
-	$(MAKE) --no-print-directory BUILD=$(ECO_VIEWS_BUILD) own-checks CHECK_STAGE=final CHECK_DESIGN=eco/design.json \
-	  XCHECK_NETLIST=$(ECO_SYNTH_NETLIST)
-
-include tools/eco.mk
