@@ -26,6 +26,12 @@ module iqit_tb;
   // longer than this, so an answer that waits for the release fails.
   localparam int CORE_RESET_ANSWER = 64;
 
+  // Answer bound, in clk cycles, for every other table access. It counts from the later of the
+  // acceptance (of the last of address and data, for a write) and the handshake of the response
+  // served ahead of it, because the slave serves one access at a time and holds the next until the
+  // previous response is taken.
+  localparam int TABLE_ANSWER_CYCLES = 10;
+
   // Test mode bypasses the two flops of each reset synchronizer, so coef_ready rises two cycles
   // sooner than the 15 that a functional core reset takes.
   localparam int TEST_READY_CYCLES = 13;
@@ -183,6 +189,10 @@ module iqit_tb;
   endfunction
 
   task automatic finish_run();
+    if (table_timed != 0) begin
+      $display("[tb] %0d table responses timed, the longest %0d cycles (0x%04h), at most %0d allowed", table_timed,
+               worst_table_cycles, worst_table_address, TABLE_ANSWER_CYCLES);
+    end
     if (error_count != 0) begin
       $display("BENCH FAIL %0d checks failed, the first is listed above", error_count);
       $error("bench failed");
@@ -811,6 +821,13 @@ module iqit_tb;
   int worst_read_cycles = 0;
   int table_responses = 0;
   int table_responses_in_traffic = 0;
+  int response_taken_cycle = 0;
+  bit write_late = 1'b0;
+  bit read_late = 1'b0;
+  int worst_table_cycles = 0;
+  int worst_table_address = -1;
+  int last_table_cycles = 0;
+  int table_timed = 0;
 
   // core reset window and axi_phase during a core reset alone
   int window_cycles = 0;
@@ -887,10 +904,22 @@ module iqit_tb;
     return address_kind(address) == K_TABLE256 || address_kind(address) == K_TABLE128;
   endfunction
 
+  // cycle from which a table access is held to its bound
+  function automatic int table_start(input int accepted, input int ahead);
+    return (accepted > ahead) ? accepted : ahead;
+  endfunction
+
+  // A core reset may end a table access with SLVERR later than the table bound, so an access that
+  // meets one is held to response_bound alone.
+  function automatic bit core_reset_met(input int start);
+    return core_reset_state != 0 || core_reset_cycle >= start;
+  endfunction
+
   // note the response time of the oldest open write or read
   function automatic void time_response(input bit write, input int accepted, input logic [15:0] address,
-                                        input bit traffic);
+                                        input bit traffic, input logic [1:0] response);
     int taken;
+    int start;
     taken = cycle - accepted;
     if (write && taken > worst_write_cycles) worst_write_cycles = taken;
     if (!write && taken > worst_read_cycles) worst_read_cycles = taken;
@@ -901,6 +930,22 @@ module iqit_tb;
     if (taken > response_bound) begin
       fail($sformatf("%s 0x%04h%s answered %0d cycles after it was taken, at most %0d allowed",
                      write ? "write" : "read", address, location_text(address), taken, response_bound));
+    end
+
+    // table bound, from the later of acceptance and the response ahead
+    if (is_table(address) && response !== SLVERR) begin
+      start = table_start(accepted, response_taken_cycle);
+      last_table_cycles = cycle - start;
+      table_timed++;
+      if (last_table_cycles > worst_table_cycles) begin
+        worst_table_cycles = last_table_cycles;
+        worst_table_address = address;
+      end
+      if (last_table_cycles > TABLE_ANSWER_CYCLES) begin
+        fail($sformatf("table %s 0x%04h%s answered %0d cycles after cycle %0d (taken at %0d), at most %0d allowed",
+                       write ? "write" : "read", address, location_text(address), last_table_cycles, start,
+                       accepted, TABLE_ANSWER_CYCLES));
+      end
     end
   endfunction
 
@@ -968,6 +1013,7 @@ module iqit_tb;
     logic [40:0] axi_outputs;
     int writes_open;
     int accepted;
+    int ahead;
     bit axi_down;
     bit tick;
 
@@ -1035,6 +1081,8 @@ module iqit_tb;
       r_timed = 1'b0;
       write_overdue = 1'b0;
       read_overdue = 1'b0;
+      write_late = 1'b0;
+      read_late = 1'b0;
     end
 
     // AXI clock phase
@@ -1110,29 +1158,53 @@ module iqit_tb;
       held_read = {s_axi_rresp, s_axi_rdata};
     end
 
+    // A response taken at this edge is the one ahead of any access still waiting.
+    ahead = response_taken_cycle;
+    if (tick && ((s_axi_bready && s_axi_bvalid === 1'b1) || (s_axi_rready && s_axi_rvalid === 1'b1))) begin
+      ahead = cycle;
+    end
+
     // responses within the bound, timed from acceptance
     if (axi_check_armed && !axi_down && aw_cycle.size() != 0 && w_cycle.size() != 0) begin
       accepted = (aw_cycle[0] > w_cycle[0]) ? aw_cycle[0] : w_cycle[0];
       if (tick && s_axi_bvalid === 1'b1 && !b_timed) begin
         b_timed = 1'b1;
-        time_response(1'b1, accepted, aw_address[0], (aw_cycle[0] > w_cycle[0]) ? aw_traffic[0] : w_traffic[0]);
+        time_response(1'b1, accepted, aw_address[0], (aw_cycle[0] > w_cycle[0]) ? aw_traffic[0] : w_traffic[0],
+                      s_axi_bresp);
       end else if (!b_timed && !write_overdue && cycle - accepted > response_bound) begin
         write_overdue = 1'b1;
         fail($sformatf("write 0x%04h%s taken at cycle %0d has no response after %0d cycles", aw_address[0],
                        location_text(aw_address[0]), accepted, response_bound));
       end
+      if (!b_timed && !write_late && is_table(aw_address[0]) && !core_reset_met(table_start(accepted, ahead)) &&
+          cycle - table_start(accepted, ahead) > TABLE_ANSWER_CYCLES) begin
+        write_late = 1'b1;
+        fail($sformatf("table write 0x%04h%s taken at cycle %0d has no response %0d cycles after cycle %0d",
+                       aw_address[0], location_text(aw_address[0]), accepted, TABLE_ANSWER_CYCLES,
+                       table_start(accepted, ahead)));
+      end
     end
     if (axi_check_armed && !axi_down && ar_cycle.size() != 0) begin
       if (tick && s_axi_rvalid === 1'b1 && !r_timed) begin
         r_timed = 1'b1;
-        time_response(1'b0, ar_cycle[0], ar_address[0], ar_traffic[0]);
+        time_response(1'b0, ar_cycle[0], ar_address[0], ar_traffic[0], s_axi_rresp);
       end else if (!r_timed && !read_overdue && cycle - ar_cycle[0] > response_bound) begin
         read_overdue = 1'b1;
         fail($sformatf("read 0x%04h%s taken at cycle %0d has no response after %0d cycles", ar_address[0],
                        location_text(ar_address[0]), ar_cycle[0], response_bound));
       end
+      if (!r_timed && !read_late && is_table(ar_address[0]) && !core_reset_met(table_start(ar_cycle[0], ahead)) &&
+          cycle - table_start(ar_cycle[0], ahead) > TABLE_ANSWER_CYCLES) begin
+        read_late = 1'b1;
+        fail($sformatf("table read 0x%04h%s taken at cycle %0d has no response %0d cycles after cycle %0d",
+                       ar_address[0], location_text(ar_address[0]), ar_cycle[0], TABLE_ANSWER_CYCLES,
+                       table_start(ar_cycle[0], ahead)));
+      end
     end
     if (axi_check_armed && !axi_down && tick) begin
+      if ((s_axi_bready && s_axi_bvalid === 1'b1) || (s_axi_rready && s_axi_rvalid === 1'b1)) begin
+        response_taken_cycle = cycle;
+      end
       if (s_axi_bready && s_axi_bvalid === 1'b1 && aw_cycle.size() != 0 && w_cycle.size() != 0) begin
         void'(aw_cycle.pop_front());
         void'(w_cycle.pop_front());
@@ -1141,6 +1213,7 @@ module iqit_tb;
         void'(w_traffic.pop_front());
         b_timed = 1'b0;
         write_overdue = 1'b0;
+        write_late = 1'b0;
       end
       if (s_axi_rready && s_axi_rvalid === 1'b1 && ar_cycle.size() != 0) begin
         void'(ar_cycle.pop_front());
@@ -1148,6 +1221,7 @@ module iqit_tb;
         void'(ar_traffic.pop_front());
         r_timed = 1'b0;
         read_overdue = 1'b0;
+        read_late = 1'b0;
       end
       if (s_axi_awvalid && s_axi_awready === 1'b1) begin
         aw_cycle.push_back(cycle);
