@@ -55,7 +55,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=transforms",
+      "+test=transforms+table_stall",
       "+test=lfnst",
       "+test=quant",
       "+test=workload",

@@ -827,6 +827,7 @@ module iqit_tb;
   int worst_table_cycles = 0;
   int worst_table_address = -1;
   int last_table_cycles = 0;
+  int recent_table_cycles = 0;
   int table_timed = 0;
 
   // core reset window and axi_phase during a core reset alone
@@ -937,6 +938,7 @@ module iqit_tb;
       start = table_start(accepted, response_taken_cycle);
       last_table_cycles = cycle - start;
       table_timed++;
+      if (last_table_cycles > recent_table_cycles) recent_table_cycles = last_table_cycles;
       if (last_table_cycles > worst_table_cycles) begin
         worst_table_cycles = last_table_cycles;
         worst_table_address = address;
@@ -2716,25 +2718,187 @@ module iqit_tb;
     check_counters("ts");
   endtask
 
+  // table accesses to stalled passes
+
+  // first case TU of a size with DCT-II both ways, no LFNST and no scaling list
+  function automatic int find_plain_tu(input int log2w, input int log2h);
+    logic [33:0] desc;
+    for (int tu = 0; tu < tu_count; tu++) begin
+      desc = tu_desc(tu);
+      if (desc[2:0] == 3'(log2w) && desc[5:3] == 3'(log2h) && desc[21:18] == 4'd0 && desc[23:22] == 2'd0 &&
+          desc[33:29] == 5'd0) begin
+        return tu;
+      end
+    end
+    abort($sformatf("table_stall: the case holds no plain %0dx%0d DCT-II TU", 1 << log2w, 1 << log2h));
+    return -1;
+  endfunction
+
+  task automatic stalled_read(input logic [15:0] address, input string what);
+    if (!table_model.exists(address)) abort($sformatf("no loaded value at 0x%04h", address));
+    post_read(address, table_model[address], 32'hFFFF_FFFF, what);
+    axi_sync();
+    $display("[tb] table_stall: read 0x%04h%s %s: 0x%08h, answered %0d cycles after it was taken", address,
+             location_text(address), what, axi_last_value, last_table_cycles);
+  endtask
+
+  // Hold resid_ready at 0 behind TUs that fill the block, and offer table accesses to the stalled passes.
+  // Each must answer within TABLE_ANSWER_CYCLES, and the TUs must come out exact once resid_ready rises.
+  task automatic run_table_stall();
+    // A 64x64 TU's pass 1 takes 32 vectors of 32 inputs, at most four cycles an input at 8 lanes.
+    localparam int PASS1_64X64_CYCLES = 4096;
+    localparam logic [15:0] REWRITTEN [2] = '{16'h4060, 16'h6020};
+    int small_tu;
+    int large_tu;
+    int first;
+    int fires_before;
+    int first_beat;
+    int last_beat;
+    int taken;
+    int accepted;
+    int stalled_since;
+
+    small_tu = find_plain_tu(3, 3);
+    large_tu = find_plain_tu(6, 6);
+    if (tu_in_flight() || axi_open != 0) abort("table_stall: the block is not idle");
+    coef_stall_percent = 0;
+    resid_ready_percent = 100;
+
+    // eight 8x8 TUs back to back, the output held
+    first = add_tu(34'h0, small_tu);
+    for (int i = 1; i < 8; i++) void'(add_tu(34'h0, small_tu));
+    resid_hold_after = resid_fires;
+    fires_before = coef_fires;
+    fork
+      send_tus(first, first + 8, "eight 8x8 TUs with resid_ready held at 0");
+      begin
+        while (coef_fires == fires_before) next_cycle();
+        first_beat = cycle - 1;
+        while (cycle - first_beat < 400) next_cycle();
+        $display("[tb] table_stall: 400 cycles after the first level beat, %0d of %0d beats taken, coef_ready %b, resid_valid %b",
+                 coef_fires - fires_before, 8 * tu_coef_beats[small_tu], coef_ready, resid_valid);
+        stalled_read(16'h6020, "with pass 2 stalled behind the output");
+        resid_hold_after = -1;
+      end
+    join
+
+    // Three 64x64 TUs. The first two take all four transpose quarters, and pass 2 cannot finish the
+    // first while the output is held, so pass 1 holds the third waiting for a quarter.
+    first = add_tu(34'h0, large_tu);
+    for (int i = 1; i < 3; i++) void'(add_tu(34'h0, large_tu));
+    resid_hold_after = resid_fires;
+    fires_before = coef_fires;
+    fork
+      send_tus(first, first + 3, "three 64x64 TUs with resid_ready held at 0");
+      begin
+        last_beat = cycle;
+        taken = coef_fires;
+        stalled_since = -1;
+        while (cycle - last_beat <= PASS1_64X64_CYCLES + 256) begin
+          next_cycle();
+          if (coef_fires != taken) begin
+            taken = coef_fires;
+            last_beat = cycle - 1;
+          end
+          if (stalled_since < 0 && resid_valid === 1'b1) stalled_since = cycle;
+        end
+        $display("[tb] table_stall: %0d of %0d level beats taken, none for %0d cycles (pass 1 needs at most %0d for one such TU), coef_valid %b coef_ready %b, a residual beat held since cycle %0d",
+                 coef_fires - fires_before, 3 * tu_coef_beats[large_tu], cycle - last_beat, PASS1_64X64_CYCLES,
+                 coef_valid, coef_ready, stalled_since);
+        if (stalled_since < 0) fail("table_stall: no residual beat offered behind the held resid_ready");
+
+        // a read, and same-contents rewrites of a pass-1 and a pass-2 word
+        stalled_read(16'h4064, "with pass 1 waiting on a full transpose");
+        recent_table_cycles = 0;
+        foreach (REWRITTEN[w]) begin
+          for (int lane = 0; lane < 8; lane++) begin
+            post_write(REWRITTEN[w] + 16'(4 * lane), table_model[REWRITTEN[w] + 4 * lane], 4'hF);
+          end
+        end
+        axi_sync();
+        $display("[tb] table_stall: words 0x%04h and 0x%04h rewritten with their own contents, longest response %0d cycles",
+                 REWRITTEN[0], REWRITTEN[1], recent_table_cycles);
+        stalled_read(16'h6020, "after the rewrites");
+
+        // AXI reset with a pass-table read passed to the core and unanswered
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = 16'h40A8;
+        do axi_edge(); while (!edge_ar);
+        s_axi_arvalid = 1'b0;
+        accepted = cycle - 1;
+        axi_edge();
+        axi_edge();
+        if (s_axi_rvalid !== 1'b0) fail("table_stall: the pass-table read answered before the AXI reset met it");
+        $display("[tb] table_stall: AXI reset %0d cycles after a read of 0x40A8 was taken, with no response yet",
+                 cycle - accepted);
+        axi_reset_assert();
+        wait_cycles(10);
+        axi_edge();
+        s_axi_aresetn = 1'b1;
+
+        // the first access after the reset, a scaling list read offered at once
+        stalled_read(16'h10E8, "offered as s_axi_aresetn rose");
+        if (axi_first_edges > 8) begin
+          fail($sformatf("table_stall: read after the AXI reset taken after %0d AXI cycles", axi_first_edges));
+        end
+        $display("[tb] table_stall: raising resid_ready after %0d cycles held", cycle - stalled_since);
+        resid_hold_after = -1;
+      end
+    join
+
+    // tables unchanged, counters and status
+    read_back_range(16'h4000, 16'h47FF, "pass 1 DCT-II after accesses to stalled passes");
+    read_back_range(16'h6000, 16'h67FF, "pass 2 DCT-II after accesses to stalled passes");
+    read_back_range(16'h10E0, 16'h10FF, "scaling list word after the AXI reset");
+    check_idle_status(1'b0, "STATUS after accesses to stalled passes");
+    check_counters("table_stall");
+  endtask
+
   // run selection
+
+  function automatic string case_of(input string test);
+    case (test)
+      "transforms", "lfnst", "quant", "workload", "latency": return test;
+      "backpressure", "core_reset", "axi_reset", "idle", "registers", "test_mode": return "small";
+      "ts": return "ts";
+      "table_stall": return "transforms";
+      default: return "";
+    endcase
+  endfunction
 
   initial begin : main
     string name;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    string run_name;
+    string tests [$];
+    int from;
+    if (!$value$plusargs("test=%s", run_name)) run_name = "";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.714;
     if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     verbose = $test$plusargs("verbose");
     drive_delay = period_ns * 0.2;
-    $display("[tb] run %s, clk period %0.3f ns", test_name, period_ns);
+    $display("[tb] run %s, clk period %0.3f ns", run_name, period_ns);
+
+    // Split tests joined by '+'. They run in turn after one power-up and table load, so they must
+    // share a case, and only the first may need set-up of its own.
+    from = 0;
+    for (int i = 0; i <= run_name.len(); i++) begin
+      if (i == run_name.len() || run_name[i] == "+") begin
+        tests.push_back(run_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    test_name = tests[0];
 
     // every run starts from power-up with its case's tables loaded
-    case (test_name)
-      "transforms", "lfnst", "quant", "workload", "latency": name = test_name;
-      "backpressure", "core_reset", "axi_reset", "idle", "registers", "test_mode": name = "small";
-      "ts": name = "ts";
-      default: abort({"unknown run '", test_name, "', give +test=NAME"});
-    endcase
+    name = case_of(test_name);
+    if (name == "") abort({"unknown run '", test_name, "', give +test=NAME"});
+    foreach (tests[i]) begin
+      if (case_of(tests[i]) != name) abort({"run '", tests[i], "' does not share the case of '", test_name, "'"});
+      if (i > 0 && (tests[i] == "backpressure" || tests[i] == "registers" || tests[i] == "test_mode")) begin
+        abort({"run '", tests[i], "' needs set-up of its own and must come first"});
+      end
+    end
     load_case(name);
     watchdog_limit = 100000 + 40 * axi_count + 16 * (coef_count + resid_count);
     if (test_name == "backpressure") begin
@@ -2752,19 +2916,24 @@ module iqit_tb;
     axi_ready_percent = 100;
     axi_outstanding = 4;
 
-    case (test_name)
-      "transforms", "lfnst", "quant": run_case();
-      "workload": run_workload();
-      "latency": run_latency();
-      "backpressure": run_backpressure();
-      "core_reset": run_core_reset();
-      "axi_reset": run_axi_reset();
-      "idle": run_idle();
-      "registers": run_registers();
-      "test_mode": run_test_mode();
-      "ts": run_ts();
-      default: abort("no such run");
-    endcase
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      case (test_name)
+        "transforms", "lfnst", "quant": run_case();
+        "workload": run_workload();
+        "latency": run_latency();
+        "backpressure": run_backpressure();
+        "core_reset": run_core_reset();
+        "axi_reset": run_axi_reset();
+        "idle": run_idle();
+        "registers": run_registers();
+        "test_mode": run_test_mode();
+        "ts": run_ts();
+        "table_stall": run_table_stall();
+        default: abort("no such run");
+      endcase
+    end
+    test_name = run_name;
     finish_run();
   end
 
