@@ -95,8 +95,8 @@ A cover marked "not yet run" has no result yet.
    * - C1
      - A matrix write arrives while pass 1 reads its matrix macro every cycle for a long run of TUs. Waiting for an idle port cycle holds the AXI write, and ``s_axi_bvalid`` never rises while traffic lasts.
      - high
-     - A table access takes the single port for one cycle and stalls the owning unit, so it always completes. TUs in flight during a write get undefined residuals.
-     - bench runs ``backpressure`` and ``transforms``: table reads and same-contents rewrites of all nine tables while TUs stream, each answered within 2,000 cycles
+     - A table access takes the single port whatever the traffic and answers at most 10 ``clk`` cycles after acceptance. A pass stalls for two cycles, one for the access and one to read again the word of a waiting matrix read, so an access no longer waits while the output or a full transpose holds the pass. TUs in flight during a write get undefined residuals.
+     - bench run ``table_stall`` (run with ``transforms``): pass-2 and pass-1 table accesses while ``resid_ready`` is held at 0 and the pipe is full, and an access after an AXI reset in that state, each answered within 10 cycles, then every residual exact; runs ``backpressure`` and ``transforms``: table reads and same-contents rewrites of all nine tables while TUs stream, each answered within 10 cycles
    * - C2
      - A table write is accepted and handed to the core, then ``rst_n`` asserts before the core acknowledges. The AXI side waits for an acknowledge that never comes.
      - high

@@ -10,6 +10,8 @@ Ports
 
 All signals are synchronous to ``clk`` unless the table says otherwise.
 A transfer on a valid/ready stream happens on a rising edge of its clock where both valid and ready are high.
+``resid_valid`` stays high, with the beat unchanged, until the beat is taken.
+A ``coef_`` beat that was not taken may change.
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +178,7 @@ The block finds the first beat by its own count (see `Levels of a TU`_), so ``co
 A descriptor is valid when ``W * H`` is at least 4, a side of 1 or 2 samples uses DCT-II or transform skip, DST-VII and DCT-VIII are used only on sides of 4 to 32 samples, and LFNST is used only on intra TUs with both sides at least 4 and DCT-II in both directions.
 Transform skip (TS) is selected by ``TR_H`` and ``TR_V`` both at 3, for the whole TU, and is valid only with both sides of 1 to 32 samples, ``W * H`` at least 4, and ``LFNST_IDX`` at 0.
 Codes that the table does not list (``CIDX`` 3, ``BD_MINUS8`` 5 to 7, a log2 size of 7, ``LFNST_IDX`` 3, and ``QP`` above 63 + 6 ``BD_MINUS8``) are invalid too.
+A log2 size of 7 is read as 6.
 A TU of fewer than four samples is taken as one beat on ``coef_`` and sent as one beat on ``resid_``.
 A 3 in only one of the two fields, TS with an ``LFNST_IDX`` other than 0, and TS with a side of 64 are invalid descriptors.
 LFNST is applied only where ``INTRA`` is 1, ``LFNST_IDX`` is not 0, both sides are at least 4 and both transform fields are 0 (DCT-II).
@@ -204,6 +207,8 @@ The block places each level by its position in this order, and a second order wo
 ``coef_first`` and ``coef_last`` must agree with the beat count of the descriptor.
 The block counts the beats from the descriptor.
 Where a flag disagrees with the count, the block sets ``STATUS.FRAMING`` and still takes the TU by its count.
+The flag is set when the dequantizer takes the beat, which can be long after the beat was accepted but is before the TU's last residual leaves.
+A clear removes only errors that are already set.
 
 Dequantization
 --------------
@@ -241,8 +246,8 @@ With kernel ``K`` of set ``LFNST_SET`` and index ``LFNST_IDX``,
 ``v[j] = clip16((sum over i < nIn of K[j][i] u[i] + 64) >> 7)``, for ``j < nOut``.
 
 The outputs are placed with ``n = 4`` for 16 outputs and ``n = 8`` for 48.
-Where ``LFNST_TR`` is 0, (``x``, ``y``) takes ``v[x + n y]`` for ``y < 4``, and ``v[32 + x + 4 (y - 4)]`` for ``y >= 4`` and ``x < 4``.
-Where ``LFNST_TR`` is 1, (``x``, ``y``) takes ``v[y + n x]`` for ``x < 4``, and ``v[32 + y + 4 (x - 4)]`` for ``x >= 4`` and ``y < 4``.
+Where ``LFNST_TR`` is 0, (``x``, ``y``) takes ``v[x + n y]`` for ``x < n`` and ``y < 4``, and ``v[32 + x + 4 (y - 4)]`` for ``4 <= y < n`` and ``x < 4``.
+Where ``LFNST_TR`` is 1, (``x``, ``y``) takes ``v[y + n x]`` for ``y < n`` and ``x < 4``, and ``v[32 + y + 4 (x - 4)]`` for ``4 <= x < n`` and ``y < 4``.
 Other positions keep their dequantized values.
 
 Inverse transform
@@ -307,7 +312,7 @@ A register write honours ``wstrb`` byte by byte.
      - ``CONTROL``
      - core
      - W1C
-     - writing 1 to bit 2 clears ``STATUS.FRAMING``
+     - writing 1 to bit 2 clears ``STATUS.FRAMING``, reads 0
    * - 0x000C
      - ``SCRATCH``
      - AXI
@@ -409,13 +414,14 @@ A table read returns the lane of the word as it is in the RAM, not the buffer.
 Accesses that meet
 ~~~~~~~~~~~~~~~~~~
 
-- A table access while TUs run takes the RAM's port for one cycle and stalls the unit that owns it for that cycle, so it always completes.
+- Outside a core reset, the response of a table access can be taken at most 10 ``clk`` cycles after the AXI port accepts it, or after the response of the access ahead of it is taken, whichever is later, whatever the TUs and both streams do.
   A TU in flight during a write to a table that it uses gets undefined residuals, from old and new entries, and the block goes on.
   A read never changes residuals.
 - A TU uses the pass-1 table that ``TR_V`` names and the pass-2 table that ``TR_H`` names (none for a field of 3), the LFNST RAMs only where the LFNST runs, and the scaling lists only where ``SCALING_LIST`` is not 0.
   A TS TU therefore reads no matrix table, so a matrix write never changes its residuals.
   A write to lanes 0 to 6 of a table word reaches only the AXI word buffer and never changes a TU.
 - A register and a table access are served one at a time, in the order the AXI port accepted them.
+  A write is accepted when the last of its address and data is taken.
   A read and a write that arrive together are served in either order.
 - The tile, transpose and reorder buffers are written and read by their own units only, never in the same word in one cycle.
 
@@ -427,7 +433,9 @@ Each asserts at once and is released through a synchronizer of its own domain.
 A pulse of any width gives a full reset of its domain.
 
 A core reset alone drops every TU in flight.
-From the assertion of ``rst_n`` until the core leaves reset, ``coef_ready`` and ``resid_valid`` are 0, ``STATUS.CORE_RESET`` is 1 from at most 3 ``clk`` cycles after the assertion, and an access to a core register or table answers SLVERR without effect, while ``ID``, ``STATUS`` and ``SCRATCH`` answer as usual.
+From the assertion of ``rst_n`` until the core leaves reset, ``coef_ready`` and ``resid_valid`` are 0, ``STATUS.CORE_RESET`` is 1 from at most 3 ``clk`` cycles after the assertion, and an access to a core register or table answers SLVERR without effect, a write to the word buffer included, while ``ID``, ``STATUS`` and ``SCRATCH`` answer as usual.
+This is judged when the slave serves the access: a core access answers SLVERR while ``STATUS.CORE_RESET`` is 1, so one accepted before that bit falls and served after it answers as usual.
+``STATUS.BUSY`` and ``STATUS.FRAMING`` read 0 from the fifth ``clk`` edge after the assertion.
 A core access that was accepted before ``rst_n`` asserted answers SLVERR if it was not done, and a table word that it wrote is then either all old or all new.
 The tables keep their contents, and the counters and ``FRAMING`` clear.
 ``axi_phase`` keeps running.

@@ -119,10 +119,9 @@ Size and LANES
 The top's parameter ``LANES`` sets the multiplier lanes of each pass and of the LFNST.
 It is 16, which gives 94,793 standard cells, 20,628 of them flops, and 13,646 um2 of standard cells after synthesis, besides the 41 SRAM macros (run r16; the count is the sign-off command's ``synth_cells``).
 The plan estimated about 80,000 standard cells, and the two passes alone now hold 53,813.
-You can set it from 8 to 16, but below 16 the block keeps up with the sustained workload only without margin, and falls behind on streams of large TUs.
+You can set it from 8 to 16, but below 16 the block does not sustain 534 residuals per 1,000 cycles, so two pipes then share one 4K60 stream, as the requirements accept.
 A 32-point DCT-II input adds a product to each of 16 output pairs, so at 12 lanes, as at 8, it takes two cycles, and a 64-point input takes three or four.
-With the cycle counts of `Throughput`_, the workload's TU mix then costs 1.30 cycles a sample in the passes at 12 lanes and 1.35 at 8, against 1.0 at 16.
-Scaled from the 726.2 residuals per 1,000 cycles that the workload run measures at 16 lanes, this gives about 560 and 540, within 5% of the goal of 534 before any table access, and a stream of 32x32 TUs alone drops to about 363.
+The workload run measures 726.2 residuals per 1,000 cycles at 16 lanes and 502.0 at 8 (run r28).
 Flat sign-off on this machine fits about 110,000 cells, so a trial synthesis above 100,000 cells lowers ``LANES``, below 8 if need be.
 The locked ceiling of 160,000 cells is twice the estimate and does not replace this rule.
 
@@ -146,20 +145,14 @@ The mutant that loads the total register in every cycle (``q_move`` stuck at 1 a
 Transform skip
 --------------
 
-Transform skip is added to release 1.2 as a functional ECO on its routed database, which makes release 1.3.
-The RTL in ``rtl/`` is the frozen design of release 1.2, which has no TS and gives undefined residuals for a transform field of 3.
-The patch in ``eco/`` adds TS to a copy of that RTL, and the ECO stage brings the changed logic into the routed database (see the *Azuma-IQIT integration notes* for what changes at the block's edge, which is only the new descriptor code).
-The sign-off configuration of the ECO runs the patched RTL with the patched testbench, which adds the run ``ts`` with every TS case, and the frozen configuration runs release 1.2 with the testbench of 1.2, which sends no TS TU.
-Release 1.2 counts the beats of a field of 3 as it does for DST-VII and DCT-VIII (a coded region of 16), so such a TU gives undefined residuals there but keeps the framing of the TUs that follow.
-
 On a TU of at most 32x32 samples, each pass treats a direction whose transform field is 3 as a one-point transform.
 Each input is then a vector of its own, with a weight of 1 and no output shift, which is the path that pass 1 already takes for a TU one sample high.
 The tile marks every TS input as the first and last of its vector, and so does the transpose for pass 2.
 Pass 1 therefore writes its input unchanged into the transpose, in the same order and count (``Wc * H``) as a column pass, and pass 2 sends it on unchanged to the reorder.
 No pass reads its matrix tables for a TS TU, and no new weight source or register is needed.
 The coded region of such a direction is its whole side, in the dequantizer, the tile and the transpose alike.
-On a TU with a side of 64, a field of 3 is read as release 1.2 reads it, as a DCT-II with a coded region of 16 in that direction.
-That keeps the transpose's quarter count of every TU as it was (no TU with a field of 3 takes two quarters), so the quarter allocation, which lies on the path from pass 1's output queue to the transpose's write counters, is unchanged.
+On a TU with a side of 64, a field of 3 is read as a DCT-II with a coded region of 16 in that direction.
+No TU with a field of 3 therefore takes more transpose quarters than a DCT-II TU of its size.
 
 The dequantizer applies the TS scaling (``rect`` 0, shift 10, no dependent quantization) where both fields are 3.
 It keeps its position generator, so TS levels arrive in the same order as the levels of other TUs.
@@ -167,45 +160,11 @@ It keeps its position generator, so TS levels arrive in the same order as the le
 Each unit decides by its own direction, so an invalid TS descriptor still gives every unit the same sample counts, and the block goes on.
 
 - A 3 in only one field passes that direction untransformed and transforms the other, with the scaling of a transformed TU.
-- TS with a side of 64 runs a DCT-II in each direction with a field of 3, with a coded region of 16 there, as release 1.2 does.
+- TS with a side of 64 runs a DCT-II in each direction with a field of 3, with a coded region of 16 there.
 - TS with an ``LFNST_IDX`` other than 0 skips the LFNST, which runs only with DCT-II in both directions.
 
 Dependent quantization is off for a TS TU, so the order of its levels matters only for their positions.
 A TS TU costs one cycle a sample in each pass, as a DCT-II TU of its size does (see `Throughput`_).
-
-The ECO
-~~~~~~~
-
-The patch changes the next state of registers in three units and of none elsewhere, besides pass 2, whose logic is unchanged but which reads the transpose's new marks.
-
-.. list-table:: Registers whose next state the patch changes
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Unit
-     - Registers
-   * - ``iqit_dequant``
-     - the TU's shape, beat count and first group (a coded region of 32 for a field of 3), ``tu_dep_quant``, ``tu_shift`` (10 for TS) and ``st2_scale`` (``rect`` 0 for TS)
-   * - ``iqit_coef_tile``
-     - each bank's coded width and height and pass-1 settings (one point for a TS column), and the first and last marks of the macro reads
-   * - ``iqit_transpose``
-     - each slot's coded width, quarter count and pass-2 settings (one point for a TS row), the write counters that follow them, and the marks of its reads
-   * - ``iqit_pass`` (``u_pass2``)
-     - none of its own: its loads of the transpose's two marks move to the new marks
-   * - every other unit
-     - none
-
-No register is added, so the scan chains and the clock tree stay as they are.
-
-The ECO is made in three steps, all from the patched RTL and the base's routed database.
-Synthesis builds the patched copy of the RTL with the base's script.
-A patch generator (``scripts/eco_patch.py``) compares every register input, macro pin and output port of the patched netlist with the base's, first on 16,384 random patterns and then by proof with ABC for every endpoint whose cone holds a cell of a patched unit.
-For each changed endpoint it copies the patched netlist's cone, and it takes a net of the routed database in place of a copied cell only where ABC proves the two equal.
-A signal that enters an unchanged unit only through its changed value (the transpose's marks into pass 2) keeps that unit's cells: their loads of the old net move to the new one, and ABC proves the unit's endpoints before the move is taken.
-A net of the routed database that gains four new loads or more gets a buffer for them, and the new cells are taken in SLVT, since they stand in the free sites between the signed-off cells.
-The ECO stage (``flow/eco.tcl``) then takes the filler cells out, locks every cell of the base, places each new cell at the mean place of its loads and drivers and legalizes the new cells alone, routes the new and rewired nets, and repairs slew, capacitance, setup and hold on extracted wires in up to three rounds, with every base cell locked and without the repair's last step, which may change the clock tree.
-It puts back every filler cell that no new cell covers, fills the gaps, and saves a database after each step.
-The final stage of the flow writes the ECO's database, DEF, netlist, SPEF and GDS, and the ECO's netlist is proved equal to the patched netlist and that one to the patched RTL.
 
 Clocks and modes
 ----------------
@@ -253,7 +212,8 @@ Distribution
 After each synchronizer two more flops drive every synchronous reset.
 A synchronizer's output falls at any point of a cycle when its reset asserts, so a synchronous-reset flop fed from it directly could go metastable, or take its reset a cycle apart from its neighbour.
 The two flops give the assertion a full cycle to settle before any synchronous reset sees it.
-The second filter flop holds its reset for at least 8 cycles in the core domain and 3 AXI cycles in the AXI domain, counted from its assertion, so a pulse of any width on ``rst_n`` or ``s_axi_aresetn``, down to a glitch that the asynchronous clear catches, gives a full reset.
+The second filter flop stays asserted until 8 cycles after the first filter flop releases in the core domain, and 2 AXI cycles after it in the AXI domain, so a pulse of any width on ``rst_n`` or ``s_axi_aresetn``, down to a glitch that the asynchronous clear catches, gives a full reset.
+The first filter flop clears that count, so the count is known after any reset, also in a netlist simulation that starts with every flop unknown.
 In the core domain two registered stages then carry the reset about 15,000 flops wide: one trunk flop in ``iqit_clk_rst``, and replicated copies placed with the units, each driving a few hundred flops through a buffer tree within one cycle.
 The AXI domain has few flops, and its second flop drives them directly.
 The filter and distribution flops are scan flops.
@@ -282,20 +242,25 @@ The divider is held through a synchronizer of its own on ``clk``, cleared while 
      - first filter flop released
    * - 4
      - copies asserted
-     - second filter flop released
+     -
    * - 5
      - every unit flop takes its reset
+     -
+   * - 11
+     -
+     - second filter flop released
+   * - 12
+     -
      - trunk released
-   * - 6
+   * - 13
      -
      - copies released, units leave reset
-   * - 7
+   * - 14
      -
      - release flop set, ``coef_ready`` set, a beat offered in the next cycle is taken
 
-A synchronizer may resolve a cycle late, so ``coef_ready`` rises 7 or 8 edges after a long ``rst_n`` pulse rises.
-After a pulse shorter than the 8-cycle minimum the copies still hold for 8 cycles, and ``coef_ready`` rises 12 or 13 edges after ``rst_n`` rises, within the 16 cycles that the interface allows.
-The AXI slave leaves reset 4 or 5 AXI cycles after a long ``s_axi_aresetn`` pulse rises, 5 or 6 after a short one, and takes a transfer in the next, within the 8 allowed.
+A synchronizer may resolve a cycle late, so ``coef_ready`` rises 14 or 15 edges after ``rst_n`` rises, whatever the width of the pulse, within the 16 cycles that the interface allows.
+The AXI slave leaves reset 6 or 7 AXI cycles after ``s_axi_aresetn`` rises and takes a transfer in the next, within the 8 allowed.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -307,7 +272,7 @@ These flops are left out of the scan chains.
 Any other access answers SLVERR.
 
 A core reset never hangs an AXI access that the slave has already accepted.
-The slave takes the core's reset state from a window flop in ``iqit_clk_rst``, which is set while any stage of the core reset or any copy is asserted and for two cycles after the copies release (edge 8 in the table above after a long pulse), and it answers SLVERR for an access that the core has not acknowledged.
+The slave takes the core's reset state from a window flop in ``iqit_clk_rst``, which is set while any stage of the core reset or any copy is asserted and for two cycles after the copies release (edge 15 in the table above), and it answers SLVERR for an access that the core has not acknowledged.
 So no core access reaches ``iqit_table_load`` or the core registers while a unit is still in reset.
 A table word reaches ``iqit_table_load`` whole from the AXI word buffer, and the macro takes all its bits at one clock edge, so the word is written whole or not at all.
 
@@ -323,8 +288,13 @@ Both restart when either reset is released.
 Table accesses
 --------------
 
-A table read or write takes the macro's port for one cycle and stalls the unit that owns the macro for that cycle, so it completes within a few cycles whatever the traffic.
-Waiting for an idle cycle instead would hang the AXI access for as long as TUs keep a matrix macro busy.
+A table access never waits for the traffic.
+Its response can be taken at most 10 ``clk`` cycles after the AXI port accepts it, or after the response of the access ahead of it is taken, whichever is later, whatever the TUs and both streams do.
+The scaling list and LFNST units give the table bus their macro's port in the cycle after the request and hold their own read for that cycle.
+A pass stalls for two cycles instead.
+In the first the access takes the matrix macro's port, and in the second the port reads again the word of a matrix read that waits in the fetch stage, whose macro output the access has overwritten.
+A table read keeps the addressed lane in a register of its own, so no stalled stage of the pass loses its data.
+Waiting for a free port instead would hang the AXI access for as long as the output or a full transpose holds the pass.
 A TU in flight during a write to a table that it uses gets undefined residuals, and the block goes on.
 A read never changes residuals.
 
@@ -342,7 +312,7 @@ A gate is open while any of these holds:
 - a table access is pending for one of its macros.
 
 A gate closed at power-up would keep its unit in its power-up state, and a table write to a closed branch would be lost.
-The enables come straight from flops beside the gate bank.
+Each enable is an OR of busy and pending terms of its units, some of them combinational, and the table load's enable includes the request from the AXI domain.
 The gates sit at the root, so their clock arrives about 250 ps ahead of the flops' clock, and an enable path loses that much of the cycle.
 In ``test_mode`` every gate is open through its test enable.
 
@@ -547,7 +517,7 @@ At 16 lanes a pass takes one input per cycle for DCT-II up to 32 points, because
 A 64-point DCT-II input needs 32 products and takes two cycles, and so does a 32-point DST-VII or DCT-VIII input.
 The coded region stops at 32 (or 16) inputs, so these vectors still give one output a cycle.
 A vector of ``N`` outputs gives them one a cycle while the next vector accumulates, so a pass over ``V`` vectors of ``k`` inputs takes ``V * max(k * c, N)`` cycles, with ``c`` the cycles an input.
-The passes overlap through the transpose quarters, so a TU costs the longer of its two passes.
+In a stream of one TU kind the passes overlap through the transpose quarters, so a TU costs the longer of its two passes, as the table gives.
 
 .. list-table:: Cycles a TU at 16 lanes
    :header-rows: 1
@@ -620,9 +590,9 @@ An 8x8 TU takes 56 cycles and a 16x16 TU 64, both under their passes.
 
 The sustained workload has, by samples, 10% 64x64, 25% 32x32, 25% 16x16, 20% 8x8 and 20% 4x4 TUs, half of them intra, with LFNST on a third of the intra TUs that allow it.
 4x4 TUs with LFNST are at most 20% x 1/2 x 1/3 = 3.3% of the samples, which adds 1.7% to the cycles.
-On average 1,000 samples are 16.9 TUs and take 1,017 cycles.
-With an estimated 4 cycles of handoff for each TU they take about 1,085 cycles, which gives about 920 residuals per 1,000 cycles, 1.7 times the goal.
-The workload run measures the figure (``FIGURE residuals_per_kcycle``).
+On average 1,000 samples are 16.9 TUs, whose figures in the table add up to 1,017 cycles.
+A mixed stream takes longer than that sum, because a TU waits for the passes and quarters of neighbours of other sizes.
+The workload case sends each luma TU, or four 4x4 luma TUs, followed by its two chroma TUs of half the size, and the workload run (``FIGURE residuals_per_kcycle``) measures 726.2 residuals per 1,000 cycles at 16 lanes, 1.36 times the goal, in 1.35 times the cycles that the table gives, and 502.0 at 8 lanes, below the goal (run r28).
 
 Latency of a 4x4 TU with LFNST
 ------------------------------

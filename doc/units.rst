@@ -67,15 +67,19 @@ Table port
    * - ``tbl_wdata[255:0]``
      - in
      - word to write (low 128 bits for LFNST), held from the strobe to the ack
+   * - ``tbl_lane[2:0]``
+     - in
+     - 32-bit lane of a read, at the passes only
    * - ``tbl_ack``
      - out
      - one-cycle pulse when the access is done
    * - ``tbl_rdata[255:0]``
      - out
-     - read word, valid with ``tbl_ack`` (``tbl_rdata[127:0]`` at the LFNST, whose words are 128 bits)
+     - read word, valid with ``tbl_ack`` (``tbl_rdata[127:0]`` at the LFNST, whose words are 128 bits, and the lane that ``tbl_lane`` names, ``tbl_rdata[31:0]``, at the passes)
 
-The unit serves a request within a few cycles.
-It takes the RAM's port for one cycle and stalls its own pipeline in step with that cycle, so that no data read for a TU is lost.
+The scaling list and LFNST units give ``tbl_ack`` 3 cycles after ``tbl_req``, and the passes 4 cycles after it, whatever their pipelines do.
+Each takes the RAM's port for one cycle and holds its own read of that cycle, so that no data read for a TU is lost.
+A pass stalls for two cycles, and reads again in the second the word of a matrix read that waits in its fetch stage.
 
 Pass stream
 -----------
