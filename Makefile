@@ -45,7 +45,8 @@ ci-coverage:
 ci-mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/ci-mutants -j 1
 
-# Judge the placed design while the tree and routing run, then prove and judge the routed one
+# Judge the placed design and run the four-state reset checks while the tree and routing run, then
+# prove and judge the routed one
 ci-flow:
 	$(MAKE) --no-print-directory -j 2 ci-placed ci-routed
 
@@ -56,6 +57,7 @@ ci-placed: place
 	$(MAKE) --no-print-directory -o $(PLACE_DIR)/$(DESIGN).odb check-floorplan
 	$(MAKE) --no-print-directory -o $(PLACE_DIR)/$(DESIGN).odb check-floorplan-mirrored
 	$(MAKE) --no-print-directory -o $(PLACE_DIR)/$(DESIGN).odb check-floorplan-moved
+	$(MAKE) --no-print-directory -o $(SYNTH_NETLIST) reset-xcheck reset-xcheck-netlist
 
 ci-routed: final
 	$(MAKE) --no-print-directory -j 2 equivalence ci-layout
