@@ -336,7 +336,7 @@ Each kind of macro may be enabled only as the table gives.
    * - Tile, transpose and reorder register files (``fakeregfile_64x64``)
      - a TU is in flight
    * - Scaling list and matrix macros (``fakeram7_64x256``)
-     - a TU is in flight, or an access to a 256-bit table is open
+     - a TU that reads them is in flight (a TS TU of at most 32x32 with ``SCALING_LIST`` 0 reads none), or an access to a 256-bit table is open
    * - LFNST kernels (``fakeram_256x128``)
      - a TU with ``INTRA`` 1 and ``LFNST_IDX`` not 0 is in flight, or an access to the LFNST tables is open
 

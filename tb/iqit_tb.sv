@@ -971,6 +971,13 @@ module iqit_tb;
     return desc[27] && desc[23:22] != 2'd0;
   endfunction
 
+  // A TS TU of at most 32x32 with SCALING_LIST 0 reads no 256-bit table: no pass reads its matrix
+  // for a field of 3 there, and the scaling lists are read only where SCALING_LIST is not 0.
+  function automatic bit reads_matrix(input logic [33:0] desc);
+    return !(desc[19:18] == 2'd3 && desc[21:20] == 2'd3 && desc[2:0] <= 3'd5 && desc[5:3] <= 3'd5
+             && desc[33:29] == 5'd0);
+  endfunction
+
   function automatic void note_access(input logic [15:0] address, inout bit matrix_access, inout bit kernel_access);
     if (address_kind(address) == K_TABLE256) matrix_access = 1'b1;
     if (address_kind(address) == K_TABLE128) kernel_access = 1'b1;
@@ -980,6 +987,7 @@ module iqit_tb;
   // handshakes count too, because the driver and the monitor move the TU queue at this same negedge.
   function automatic void macro_rules(input bit axi_down);
     bit tu_open;
+    bit matrix_tu;
     bit lfnst_open;
     bit matrix_access;
     bit kernel_access;
@@ -989,6 +997,13 @@ module iqit_tb;
     // TUs in flight
     tu_open = expect_tu.size() != 0 || (coef_valid && coef_ready === 1'b1) || (resid_valid === 1'b1 && resid_ready);
     lfnst_open = lfnst_tus != 0 || (coef_valid && coef_ready === 1'b1 && coef_first && uses_lfnst(coef_desc));
+
+    // TUs in flight that read a 256-bit table
+    matrix_tu = (coef_valid && coef_ready === 1'b1 && coef_first && reads_matrix(coef_desc))
+             || (resid_valid === 1'b1 && resid_ready);
+    foreach (expect_tu[i]) begin
+      if (reads_matrix(tu_desc(expect_tu[i]))) matrix_tu = 1'b1;
+    end
 
     // table accesses taken and not yet answered, and any that an AXI reset leaves in the core
     matrix_access = axi_down;
@@ -1002,7 +1017,7 @@ module iqit_tb;
 
     iqit_macro_rules::in_reset = settled;
     iqit_macro_rules::allowed[iqit_macro_rules::REGISTER_FILE] = draining || (!settled && tu_open);
-    iqit_macro_rules::allowed[iqit_macro_rules::MATRIX] = draining || (!settled && (tu_open || matrix_access));
+    iqit_macro_rules::allowed[iqit_macro_rules::MATRIX] = draining || (!settled && (matrix_tu || matrix_access));
     iqit_macro_rules::allowed[iqit_macro_rules::KERNEL] = draining || (!settled && (lfnst_open || kernel_access));
 
     // report what the macro models found at the last edge
@@ -2591,6 +2606,7 @@ module iqit_tb;
     int from_first;
     int latency_4x4;
     int cycles_32x32;
+    int quiet_tus;
     int per_tu;
     int dropped_before;
     int fires_before;
@@ -2632,7 +2648,7 @@ module iqit_tb;
     per_tu = (tu_last_resid_cycle[first_copy + 3] - tu_last_resid_cycle[first_copy]) / 3;
     $display("[tb] ts: back to back, a 32x32 TS TU leaves every %0d cycles", per_tu);
 
-    // The throughput table gives 1,024 cycles, and its estimate adds 4 cycles of handoff a TU.
+    // The throughput table gives 1,024 cycles, and 4 cycles of handoff a TU are allowed.
     if (per_tu > 1028) fail($sformatf("32x32 TS TUs back to back take %0d cycles each, at most 1028 allowed", per_tu));
     first_copy = add_tu(34'h0, lossless);
     for (int i = 1; i < 8; i++) void'(add_tu(34'h0, lossless));
@@ -2643,6 +2659,23 @@ module iqit_tb;
     if (per_tu > 20) fail($sformatf("4x4 TS TUs back to back take %0d cycles each, at most 20 allowed", per_tu));
     $display("FIGURE ts_cycles_32x32 %0d", cycles_32x32);
     $display("FIGURE ts_latency_4x4_cycles %0d", latency_4x4);
+
+    // Send the directed TS TUs that read no 256-bit table again, alone and with scarce resid_ready, so
+    // that the passes hold TS inputs under stalls. The macro rules then allow no such macro to be enabled.
+    first_copy = -1;
+    quiet_tus = 0;
+    for (int tu = 0; tu < directed; tu++) begin
+      if (!reads_matrix(tu_desc(tu))) begin
+        if (first_copy < 0) first_copy = add_tu(34'h0, tu);
+        else void'(add_tu(34'h0, tu));
+        quiet_tus++;
+      end
+    end
+    if (quiet_tus < 8) abort($sformatf("ts: only %0d directed TS TUs read no 256-bit table", quiet_tus));
+    wait_cycles(64);
+    resid_ready_percent = 25;
+    send_tus(first_copy, first_copy + quiet_tus, "TS TUs that read no 256-bit table, with scarce resid_ready");
+    resid_ready_percent = 100;
 
     // TS in a random mix, unstalled and stalled, and TS alone under back-pressure
     send_tus(directed, tu_count, "TS in mixed traffic");
