@@ -951,6 +951,12 @@ The design is signed off by the machine's sign-off command, ``signoff run signof
 CI runs ``signoff run --only lock,design,bench,coverage,mutants`` and ``--early`` on every landing, and the flow through detailed routing, equivalence and ``--only lock,routing,slack`` on the final layout.
 The goals are at least 534 residuals per 1,000 cycles and at most 74 cycles of 4x4 LFNST latency.
 
+Two mutants of the mutants check survive, and both are equivalent.
+One is ``q_move`` in ``iqit_lfnst`` (see `Inverse LFNST`_).
+The other holds ``accept`` at 0 at the load of ``issue_fetch`` in ``u_pass1``, so the flag keeps the value that the simulation starts it with.
+Where that value is 1, a one-point input (a TS input, or a column of a TU one sample high) marks a matrix read in the issue stage that it never uses, and under a stall the read is issued again.
+Such an input takes the shortcut past the issue stage unless an input of an earlier TU is still ahead of it, and that TU reads the matrix and is in flight, so the extra reads fall where the macro enable rules allow them, and the residuals do not change.
+
 The project's own scripts measure what the command does not:
 
 - utilization of the placed design against 63%,
