@@ -412,7 +412,6 @@ module iqit_pass
   // fetch stage, macro read in flight
 
   logic [2:0]        fetch_load;
-  logic [1:0]        fetch_ram;
   logic [15:0]       fetch_coef;
   logic [STEP_W-1:0] fetch_step;
   logic              fetch_bank;
@@ -438,7 +437,6 @@ module iqit_pass
       fetch_load[0] <= issue_read && (issue_ram == 2'd0);
       fetch_load[1] <= issue_read && (issue_ram == 2'd1);
       fetch_load[2] <= issue_read && (issue_ram == 2'd2);
-      fetch_ram <= issue_ram;
       fetch_address <= issue_address;
       fetch_coef <= issue_coef;
       fetch_step <= issue_step;
@@ -454,7 +452,6 @@ module iqit_pass
   // word stage, one capture register per macro
 
   logic [255:0]      word_data [3];
-  logic [1:0]        word_ram;
   logic [15:0]       word_coef;
   logic [STEP_W-1:0] word_step;
   logic              word_bank;
@@ -493,7 +490,6 @@ module iqit_pass
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      word_ram <= fetch_ram;
       word_coef <= fetch_coef;
       word_step <= fetch_step;
       word_bank <= fetch_bank;
