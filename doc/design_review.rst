@@ -5,6 +5,7 @@ The plan was reviewed for faults before design work, and its specification again
 Findings R1 to R10 concern operation, limits and mode changes, B1 to B5 the budgets, and C1 to C6 come from the second review.
 D1 to D9 come from a review of the design that run r13 signed off, D10 from the sign-off run that followed it, D11 from CI on release 1.0, D12 from reading the views' check of release 1.0 for release 1.1, D13 from reading the placement of release 1.1, and D14 from a sign-off of a candidate layout for release 1.2.
 E1 to E8 come from the review of the specification's change for transform skip (release 1.3), before its RTL patch, and E9 and E10 from the ECO's first layouts.
+From release 1.4 transform skip is in the RTL, and covers that name the ECO's layout or proofs hold for release 1.3.
 Each row gives the failing case, its severity, the fix made to the plan or specification, and the test or run that covers it.
 A cover marked "not yet run" has no result yet.
 
@@ -195,8 +196,8 @@ A cover marked "not yet run" has no result yet.
    * - E1
      - A testbench built from the interface treats a TS TU as valid, so a lossless 4x4 TS TU at ``QP`` 4 (16 residuals equal to the levels) fails on release 1.2's RTL, while a testbench that skips TS checks nothing of it. The specification named no configuration that runs TS.
      - medium
-     - The specification says that the ECO's sign-off configuration runs the patched RTL with the patched testbench and its run ``ts``, that the frozen configuration sends no TS TU, and how release 1.2 counts the beats of a field of 3 (a coded region of 16).
-     - bench run ``ts`` of the ECO's configuration; the same run with the TS shift set to 9 fails it (487 failed checks)
+     - The sign-off configuration runs the testbench's run ``ts`` with every TS case (in release 1.3 the ECO's configuration on the patched RTL, while release 1.2's sent no TS TU).
+     - bench run ``ts``; the same run with the TS shift set to 9 failed it in release 1.3 (487 failed checks)
    * - E2
      - After a 1-cycle ``rst_n`` pulse in the middle of a 32x32 TS TU the units leave reset at edge 12, and the specification let the AXI slave take the core's reset state from "a registered stage after the core synchronizer", which is released at edge 3, so a table write could reach ``iqit_table_load`` in reset.
      - medium

@@ -8,11 +8,8 @@ The ports and registers are specified in the *Azuma-IQIT interface*, and the des
 Transform skip
 --------------
 
-Release 1.3 adds transform skip (TS) as a functional ECO on the routed layout of release 1.2 (run r27).
-Nothing changes at the pins: the ports, their places, the outline, the clock tree and the scan chains are those of 1.2.
-You send a TS TU with ``TR_H`` and ``TR_V`` both at 3, a code that release 1.2 leaves undefined (*Azuma-IQIT interface*, *TU descriptor*).
+You send a transform skip (TS) TU with ``TR_H`` and ``TR_V`` both at 3 (*Azuma-IQIT interface*, *TU descriptor*).
 Its levels arrive in the same order and beats as those of any other TU of its size, and its residuals leave in the same order and framing.
-The ECO's views are written from its own final layout into ``build/eco-views/iqit/views/`` by ``make eco-views``, and its timing arcs differ from 1.2's only where the ECO's cells stand.
 
 Views
 -----
@@ -64,22 +61,22 @@ It builds a small top with one instance of the block, read from the LEF, the Lib
 It fails when a timed port has no path through the views, or when a port's slack through the views differs from the block's own (without the block's clock reconvergence credit, which a model cannot make) by more than 8 ps for the better or 10 ps for the worse, 50 ps at a reset.
 Run it on the views you receive before you place the block.
 
-Every data port's register stands within 10 um of its pin since release 1.2, so the port nets are short and the Liberty views give the ``coef_`` inputs 0.53 fF of pin capacitance at the median and 1.16 fF at most (``coef_data[39]``), against up to 22.1 fF in release 1.1 (review finding D12).
-Through the views every data port reads within 0.6 ps of the block at each corner, in both modes (run r24).
-The reset ports read worse through the views than on the block, by 19.9 ps at ``rst_n`` and up to 49.2 ps at ``s_axi_aresetn`` (``func`` at SS), against the check's bound of 50 ps at a reset, so the views are pessimistic there.
+Every data port's register stands within 10 um of its pin since release 1.2, so the port nets are short and the Liberty views give the ``coef_`` inputs 0.48 fF of pin capacitance at the median and 1.04 fF at most (``coef_data[3]``), against up to 22.1 fF in release 1.1 (review finding D12).
+Through the views every data port reads within 0.6 ps of the block at each corner, in both modes (run r28).
+The reset ports read 19.9 ps worse through the views than on the block at every corner, in both modes, against the check's bound of 50 ps at a reset, so the views are pessimistic there.
 
 Placing the block
 -----------------
 
 The outline is 315.58 x 198.18 um (62,541 um2), and the core sits 1.08 um inside it on every side (313.42 x 196.02 um).
 The floorplan sizes the core from the standard-cell area of run r13's routed design (17,513 um2) and the 21,192 um2 of macros at 63% utilization and 1.6:1.
-Runs r16 to r24 were laid out on this outline, and run r13 on a core of 314.06 x 196.56 um.
-The LEF of run r24, the release run of 1.2, is the reference.
-It has the outline of releases 1.0 and 1.1, but its signal pins moved: each interface now stands in a band of its edge beside its port registers.
+Runs r16 to r28 were laid out on this outline, and run r13 on a core of 314.06 x 196.56 um.
+The LEF of run r28, the release run of 1.4, is the reference.
+It has the outline of every release since 1.0, and each interface stands in the band of its edge that release 1.2 gave it, beside its port registers.
 
 Place the block unrotated, with the pipe running west to east, so that the streams face their neighbours and the M9 straps run north to south under your bumps.
 
-.. list-table:: Pins by side (run r24, um from the die's south or west edge)
+.. list-table:: Pins by side (run r28, um from the die's south or west edge)
    :header-rows: 1
    :widths: 10 44 8 8 30
 
@@ -92,22 +89,22 @@ Place the block unrotated, with the pipe running west to east, so that the strea
      - ``coef_valid``, ``coef_ready``, ``coef_data[63:0]``, ``coef_first``, ``coef_last``, ``coef_desc[33:0]``
      - 102
      - M4
-     - y 100.6 to 129.6, in a band of 68.5 to 129.7
+     - y 88.3 to 129.5, in a band of 68.5 to 129.7
    * - east
      - ``resid_valid``, ``resid_ready``, ``resid_data[63:0]``, ``resid_first``, ``resid_last``
      - 68
      - M4
-     - y 78.8 to 118.0, in a band of 78.7 to 119.5
+     - y 83.7 to 119.3, in a band of 78.7 to 119.5
    * - north
      - ``s_axi_*`` (115, with ``s_axi_aresetn``) and ``axi_phase``
      - 116
      - M5
-     - x 12.6 to 82.0, in a band of 12.5 to 82.1 (``axi_phase`` at 52.9)
+     - x 12.6 to 82.0, in a band of 12.5 to 82.1 (``axi_phase`` at 66.7)
    * - north
      - ``clk``, ``rst_n``
      - 2
      - M5
-     - ``clk`` at x 155.8, within 2 um of the middle of the edge, and ``rst_n`` at x 60.8
+     - ``clk`` at x 155.8, within 2 um of the middle of the edge, and ``rst_n`` at x 70.7
    * - south
      - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``
      - 34
@@ -163,18 +160,18 @@ The limit is 2.5% of the supply on each rail (17.5 mV of 0.70 V at the typical c
 It is the block's share only.
 The drops of the levels add, so the SoC's budget must hold the package, the bumps and any grid of yours on top of these 2.5%.
 The worst ``VSS`` point of run r13, 1.3 mV under the limit, was a clock buffer at the end of a rail stub.
-The flow now moves such buffers next to a rail stack, and run r24 drops 1.78% on ``VDD`` (12.4 mV at a macro clock buffer) and 1.32% on ``VSS`` (9.23 mV at a cell of pass 2).
+The flow now moves such buffers next to a rail stack, and run r28 drops 1.72% on ``VDD`` (12.1 mV, at x 184.7, y 177.9 um) and 1.41% on ``VSS`` (9.84 mV, at x 204.4, y 43.7 um).
 
 Clocks
 ------
 
 ``clk`` is the only clock input, 1.4 GHz (714 ps) in functional mode and 200 MHz (5 ns) in shift.
 Balance your tree to the block's insertion at the ``clk`` pin, which is the mean clock arrival over the core domain's flops and SRAM clock pins.
-It is 337.4 ps at SS with 5% OCV, with arrivals from 300.5 to 350.2 ps (run r24's clock check; 334.5 ps in releases 1.0 and 1.1).
+It is 331.2 ps at SS with 5% OCV, with arrivals from 291.0 to 347.7 ps (run r28's clock check; 337.4 ps in release 1.2).
 The port budgets count from that mean arrival, so with your tree balanced to it they apply at the pins.
 
 The block divides ``clk`` by two for its AXI domain (``clk_axi``, 700 MHz), which has no port.
-Its flops see ``clk_axi`` from 266.2 to 270.0 ps after the ``clk`` pin (same run).
+Its flops see ``clk_axi`` from 278.5 to 282.1 ps after the ``clk`` pin (same run).
 Because ``clk_axi`` has no port, the Liberty views give the AXI ports' arcs against ``clk``.
 Time them in your top against ``clk`` over two cycles (a multicycle path of 2 for setup and 1 for hold).
 
@@ -309,11 +306,11 @@ Scan
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched after placement.
 The stitch cuts the core into 16 stripes from west to east that hold equal numbers of scan flops, so no two chains differ by more than one flop.
 Each chain runs north through the west half of its stripe and back south through its east half, so both of its ends lie near the south edge.
-Run r24 has 16 chains, four of 1,289 flops and twelve of 1,288 (20,612 in all), and its scan flush passed a pattern through every one of them.
+Run r28 has 16 chains, nine of 1,292 flops and seven of 1,291 (20,665 in all), and its scan flush passed a pattern through every one of them.
 The length and flop order of each chain come from the build's chain list (``build/iqit/place/scan_chains.txt``), and the netlist holds the same order.
 
 Hold ``test_mode`` at 1 for the whole scan test, and ``scan_en`` at 1 while shifting and 0 for capture.
-``test_mode`` opens every clock gate and clocks the AXI domain from ``clk``, so all chains shift on ``clk`` at up to 200 MHz, and a load of 1,289 bits takes about 6.4 us.
+``test_mode`` opens every clock gate and clocks the AXI domain from ``clk``, so all chains shift on ``clk`` at up to 200 MHz, and a load of 1,292 bits takes about 6.5 us.
 In ``test_mode`` the reset synchronizers are bypassed and ``rst_n`` clears both domains, so hold ``rst_n`` high while shifting and use it as the reset of the scan test.
 The reset synchronizers, the clock divider and the asynchronously cleared handshake flops are not on the chains.
 
@@ -337,14 +334,14 @@ The Liberty views were written with the same model, so every figure that runs th
 The GDS refers to the macros by name only, so the SoC's merge must supply their layout.
 
 The macros' power in the IR-drop check is their Liberty power with the requirements' estimates added (0.5 mW for each 64x64, 1.0 mW for each 64x256 and 1.2 mW for each 256x128 macro).
-Of the 233.5 mW that the check counted in the sustained workload, 193.2 mW is in the macros (run r24), so the drop figures are estimates as well.
+Of the 233.4 mW that the check counted in the sustained workload, 193.3 mW is in the macros (run r28), so the drop figures are estimates as well.
 
 Sign-off status
 ---------------
 
-Release 1.2 is commit ``76cbce8``, signed off by run r24.
-Run r24 built it from a clean clone to GDS and the views, and the whole sign-off run ended in SIGNOFF PASS with an empty pending list.
-Release 1.2 has a new placement of the RTL of release 1.1 (commit ``8694681``, run r21): its port registers stand next to their pins, and its pins stand in bands of their edges (see *Placing the block*).
+Release 1.4 is commit ``217a6e6``, signed off by run r28.
+Run r28 built it from a clean clone to GDS and the views, and the whole sign-off run ended in SIGNOFF PASS with an empty pending list.
+Release 1.4 has a new layout of its RTL, which holds transform skip and the mends of release 1.4, on the outline and pin bands of release 1.2.
 The views you receive come from that run.
 
 .. list-table::
@@ -357,44 +354,48 @@ The views you receive come from that run.
      - Run
    * - Setup at SS, both modes
      - 0 ps
-     - +17.6 ps (``func``; ``shift`` +136.6 ps)
-     - r24
+     - +11.1 ps (``func``; ``shift`` +98.0 ps)
+     - r28
    * - Hold at TT and FF, both modes
      - 0 ps
-     - +8.6 ps (``func`` and ``shift`` at FF)
-     - r24
+     - +5.0 ps (``func`` at FF; ``shift`` +10.9 ps)
+     - r28
    * - Static IR drop
      - 2.5% per rail
-     - 1.78% ``VDD``, 1.32% ``VSS``
-     - r24
+     - 1.72% ``VDD``, 1.41% ``VSS``
+     - r28
    * - DRC
      - no judged marker
-     - none judged, 258 rules on a draw of 128 of the 640 windows
-     - r24
+     - none judged, on a draw of 128 of the 640 windows
+     - r28
    * - ``clk`` skew at SS
      - 60 ps
-     - 49.7 ps
-     - r24 clock check
+     - 56.7 ps
+     - r28 clock check
    * - ``clk`` insertion at SS
      - 380 ps
-     - 350.2 ps
-     - r24 clock check
+     - 347.7 ps
+     - r28 clock check
    * - ``clk_axi`` insertion at SS
      - 450 ps
-     - 270.0 ps
-     - r24 clock check
+     - 282.1 ps
+     - r28 clock check
    * - Scan flush
      - every chain
-     - pass, 16 chains of 1,288 or 1,289 flops
-     - r24
+     - pass, 16 chains of 1,291 or 1,292 flops
+     - r28
+   * - Four-state reset
+     - no control output unknown
+     - pass on the RTL and the synthesized netlist, resets of 32 and 4 cycles
+     - r28
    * - Equivalence
      - proof
      - synthesized netlist equal to the RTL, layout netlist equal to the synthesized one
-     - r24
+     - r28
    * - Views read back in a top
      - every timed port
      - pass, ``func`` and ``shift`` at the slow, typical and fast corners
-     - r24
+     - r28
 
 A proof of the layout netlist straight against the RTL stayed undecided (run r16 layout), so the layout netlist is proved against the synthesized netlist and that one against the RTL.
 
@@ -403,7 +404,7 @@ These were not run:
 - dynamic IR drop, since the check is static,
 - DRC over the whole die of the full layout, since the sign-off deck judges a draw of 128 of the die's 640 windows (the grid alone was checked over the whole die in run r13),
 - DRC and LVS inside the macros, which have no layout,
-- a full proof in the sign-off's own RTL comparison, which rests 1,145 of its 68,742 compare points on random simulation (run r24).
+- a full proof in the sign-off's own RTL comparison, which rests 1,154 of its 68,901 compare points on random simulation (run r28).
 
 Outside the block
 -----------------
@@ -411,10 +412,9 @@ Outside the block
 The block takes the levels of TUs coded with a transform and returns their residuals.
 These VVC tools are done elsewhere in the decoder:
 
-- transform skip and BDPCM, with their own dequantization and residual paths,
+- BDPCM, with its own dequantization and residual path,
 - sign data hiding and the parsing of levels, which the entropy decoder resolves before the levels arrive,
 - the choice of transform types (implicit and explicit MTS, SBT) and of the LFNST set and transpose flag, which arrive in the descriptor,
 - the split of a CU into TUs (ISP, SBT positions, maximum transform size),
 - joint Cb-Cr residual derivation, chroma residual scaling of LMCS and the adaptive colour transform,
-- lossless coding with the transform bypassed,
 - prediction, reconstruction and its clipping.

@@ -4,7 +4,7 @@ Azuma-IQIT specification
 Azuma-IQIT is the dequantizer and inverse transform of one VVC decoder pipe.
 It takes the coefficient levels of one transform unit (TU) at a time from the entropy decoder, dequantizes them, applies the inverse LFNST to the intra TUs that use it, runs two separable inverse transform passes and sends residuals to reconstruction in 4x4 order.
 Each of the decoder's two pipes holds one copy, and each copy sustains 4K60 4:2:0 on its own.
-The block is one flat level, ``iqit``, in ASAP7 at 1.4 GHz, with 41 SRAM macros and about 95,000 standard cells after synthesis (see `Size and LANES`_).
+The block is one flat level, ``iqit``, in ASAP7 at 1.4 GHz, with 41 SRAM macros and about 97,000 standard cells after synthesis (see `Size and LANES`_).
 
 What you see at the ports and registers is given in the *Azuma-IQIT interface*, and the streams between units in *Unit interfaces*.
 This document gives the design behind them, its floorplan and clocking, and the sizes and margins that the implementation must meet.
@@ -117,8 +117,8 @@ Size and LANES
 --------------
 
 The top's parameter ``LANES`` sets the multiplier lanes of each pass and of the LFNST.
-It is 16, which gives 94,793 standard cells, 20,628 of them flops, and 13,646 um2 of standard cells after synthesis, besides the 41 SRAM macros (run r16; the count is the sign-off command's ``synth_cells``).
-The plan estimated about 80,000 standard cells, and the two passes alone now hold 53,813.
+It is 16, which gives 96,827 standard cells, 20,681 of them flops, and 13,666 um2 of standard cells after synthesis, besides the 41 SRAM macros (run r28; the count is the sign-off command's ``synth_cells``).
+The plan estimated about 80,000 standard cells, and the two passes alone now hold 55,590.
 You can set it from 8 to 16, but below 16 the block does not sustain 534 residuals per 1,000 cycles, so two pipes then share one 4K60 stream, as the requirements accept.
 A 32-point DCT-II input adds a product to each of 16 output pairs, so at 12 lanes, as at 8, it takes two cycles, and a 64-point input takes three or four.
 The workload run measures 726.2 residuals per 1,000 cycles at 16 lanes and 502.0 at 8 (run r28).
@@ -934,7 +934,7 @@ Scan
 ----
 
 Scan replaces every flop except the reset synchronizers, the two release flops, the divider and the asynchronously cleared handshake flops (``coef_ready``, ``resid_valid`` and the AXI valid and ready outputs).
-The chains are stitched by placement into 16 chains balanced to within one flop, 1,288 or 1,289 flops each (20,612 in all, run r16), so a load takes about 6.4 us at 200 MHz.
+The chains are stitched by placement into 16 chains balanced to within one flop, 1,291 or 1,292 flops each (20,665 in all, run r28), so a load takes about 6.5 us at 200 MHz.
 In shift mode the AXI flops get ``clk`` through the test mux, up to 50 ps after the earliest gated core branch at FF, so a scan hop from the core domain into the AXI domain has two delay cells in front of its scan input, and a hop the other way has one.
 ``test_mode`` is held at 1 for the whole test.
 It opens every clock gate and passes ``clk`` to the AXI domain.
@@ -972,11 +972,13 @@ A miss stands in the pending list with its figure until it is fixed.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``033b74c``, which holds ``rtl/`` as every later run builds it.
+The RTL was frozen at commit ``033b74c``.
 After freeze, an RTL change needs a reason from a report, a review finding or a failing test, and its commit message names that reason.
-Two changes were made after freeze, each for a finding of the *Azuma-IQIT design review*.
+Two changes were made after freeze for findings of the *Azuma-IQIT design review*.
 For finding D1 the units carry only the TU fields and flags that they read, which removes 802 register bits that nothing read (commit ``3893b30``).
 For finding D2 the LFNST holds an assertion that changes no logic, and synthesis gives the same netlist with it.
+Release 1.3 added transform skip, first as an ECO and from release 1.4 on in the RTL.
+Release 1.4 mends two faults that tests found: table accesses that waited for a held pass (commit ``a770e61``), and reset-stretch counters that started unknown in a netlist simulation (commits ``6dcf73c`` and ``084c080``).
 
 The outline is fixed at freeze as a goal on die area of 62,050 to 63,050 um2.
 That is 63% utilization, within 62.5% to 63.5%, of the 38,711 um2 of standard cells (taps included) and macros measured at freeze, at 1.6:1 with the 1.08 um die margin.

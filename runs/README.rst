@@ -8,7 +8,7 @@ Runs r17 and r18, whole runs on the release's layout at earlier commits, are rec
 Run r20, release 1.0 built again after the machine was reset, to read finding D11 on its placement, is recorded in the record of run r21 (``r21-release.rst``).
 Run r25, the ECO layouts of transform skip on release 1.2, is recorded in ``r25-eco.rst`` with all its trials, and run r26, which closed the ECO's setup miss, in ``r26-eco.rst``; the rows below are their last ECOs.
 Run r22, the trial placements for release 1.2, and run r23, a first build of the release commit whose sign-off run failed while the disk was full, are recorded in the record of run r24 (``r24-release.rst``).
-``signoff.csv`` is written by the sign-off command's ``--record`` in a whole run that passes (now run r27, for both configurations, with r24's figures for ``iqit``; r21 wrote the same figures as r19), and later whole runs are compared with it.
+``signoff.csv`` is written by the sign-off command's ``--record`` in a whole run that passes (now run r28 for ``iqit``, while the rows of ``iqit_ts``, the ECO of release 1.3, are run r27's; r21 wrote the same figures as r19), and later whole runs are compared with it.
 Figures are at the slow corner (SS) for setup and the fast corner (FF) for hold, with ideal clocks before the clock tree.
 
 .. list-table::
@@ -245,6 +245,15 @@ Figures are at the slow corner (SS) for setup and the fast corner (FF) for hold,
      - +17.6 (1.2), +8.8 (1.3)
      - 0
      - +8.6 (sign-off, both)
+     - 0
+     - 0 judged markers
+     - 63.0%
+   * - r28
+     - ``217a6e6``
+     - release 1.4: the new layout of the RTL with transform skip and both mends, ``make signoff`` in a clone from an empty build; SIGNOFF PASS
+     - +11.1 (sign-off)
+     - 0
+     - +5.0 (sign-off, func at FF)
      - 0
      - 0 judged markers
      - 63.0%
