@@ -341,7 +341,7 @@ Each kind of macro may be enabled only as the table gives.
      - a TU with ``INTRA`` 1 and ``LFNST_IDX`` not 0 is in flight, or an access to the LFNST tables is open
 
 A TU is in flight from the cycle its first level beat is accepted to the cycle its last residual beat is accepted.
-A table access is open from the cycle its address is accepted to the cycle its response is accepted, and while ``s_axi_aresetn`` is asserted, because an access already handed to the core completes during an AXI reset.
+A table access is open from the cycle its address is accepted to the cycle its response is accepted, and from the assertion of ``s_axi_aresetn`` until the AXI port leaves that reset, because an access already handed to the core completes during an AXI reset.
 A core reset stops every macro.
 The units finish the accesses under way up to the fifth edge after ``rst_n`` falls, where every unit flop takes its reset, and from the sixth edge until ``coef_ready`` rises no macro is enabled.
 The testbench checks these rules in every run at the enable pins of every macro model, and fails the run at any edge that breaks them, naming the macro.
